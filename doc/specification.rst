@@ -1,0 +1,299 @@
+Antwren-FRE specification
+=========================
+
+The Antwren-FRE reconstructs image-scanning confocal tiles. It takes the photon
+counts of a 32-element detector, transforms each element's 32x32-pixel tile to
+the frequency domain, rotates every bin by the element's sub-pixel shift,
+weights it by a radial Wiener weight, sums the 32 spectra and transforms the
+sum back to one real tile. It runs on one 1.125 GHz clock (``clk_core``,
+888.9 ps) in ASAP7 and is built in three levels: four copies of the lane
+``fre_lane``, one combine partition ``fre_combine`` and the top ``fre_top``.
+
+Ports and registers are in :doc:`interface`. Floorplan and clocking are
+derived in :doc:`floorplan` and :doc:`clocking`.
+
+Data flow
+---------
+
+A scan pixel arrives as two beats of the 128-bit input stream. Beat 0 carries
+elements 0 to 15 and beat 1 elements 16 to 31, one byte each, element ``i`` of
+a beat in bits ``8i+7:8i``. A tile is 1024 pixels in raster order (pixel
+``p = 32y + x``), sent REPEATS times (1 to 8) back to back, so a tile is
+``2048 * REPEATS`` beats.
+
+The top holds beat 0 in the pixel assembly register until beat 1 arrives and
+then hands every lane its eight elements in the same cycle. Lane ``L`` owns
+elements ``8L`` to ``8L+7``, so lanes 0 and 1 take their bytes from beat 0 and
+lanes 2 and 3 from beat 1.
+
+Each lane adds the repeats of a tile into one of its two tile sets, runs the
+forward 2-D transform of each of its eight elements in turn, rotates and
+weights every bin and sends the spectrum east. The combine adds the four
+lanes' spectra and the eight elements of each lane into an accumulator,
+transforms the accumulated spectrum back and sends the real tile, 256 beats
+of four 16-bit pixels, to the top, which puts it on the output stream.
+
+Tile reception and framing
+--------------------------
+
+The top counts beats from TUSER[0]. A tile is good when its last beat (beat
+``2048 * REPEATS - 1``) carries TLAST and no beat before it does. Three cases
+drop a tile, count it in DROPPED and give no start pulse:
+
+* TLAST on an earlier beat. The receiver then waits for the next TUSER[0].
+* the last beat without TLAST. Beats up to the next TUSER[0] are taken and
+  discarded.
+* TUSER[0] on any beat after the first. The dropped tile's set is reused at
+  once by the new tile, which starts with that beat.
+
+Beats that arrive while the receiver waits for TUSER[0] are taken and
+discarded, and are not counted. A dropped tile leaves partial sums in its set,
+which the next tile overwrites (its first repeat writes without reading).
+
+GAIN, REPEATS and all 32 shift vectors are captured from the core-domain
+shadows of PARAM and SHIFT0..SHIFT31 when a tile's first beat is taken, and
+stay with that tile's set until the tile has been transformed. A register write
+after the first beat therefore applies to the next tile.
+
+Every pixel goes to the lanes with four flags: ``in_first`` (pixel 0 of repeat
+0), ``in_set`` (the tile set), ``in_fresh`` (repeat 0: write without reading)
+and ``in_gain``. The lane restarts its pixel count at ``in_first``, so a
+dropped tile cannot shift the pixels of later tiles.
+
+Repeat accumulation
+-------------------
+
+For each element the lane keeps a 16-bit sum per pixel. With ``c`` the 8-bit
+count and ``g`` the tile's GAIN:
+
+.. code-block:: text
+
+   fresh:      s = min(c << g, 0x7FFF)
+   otherwise:  s = min(s_old + (c << g), 0x7FFF)
+
+A tile set is four fakeram_256x128 macros: pixel ``p`` lives in macro
+``p mod 4`` at address ``p / 4``, and the word holds the pixel's eight sums,
+element ``k`` of the lane in bits ``16k+15:16k``. The read-modify-write reads a
+pixel's word and writes it back fewer than eight cycles later. Pixels reach a
+lane at most every second cycle, so the read and the write of any cycle go to
+different macros.
+
+Each lane also keeps, per set, the OR of every sum that it writes during the
+tile, and reports the set's headroom: the number of leading zeros of that
+15-bit OR, at most 14 (``seq_headroom0``, ``seq_headroom1``). The top takes the
+smallest headroom of the four lanes as the tile's input shift NORM (0 to 14),
+and sends it with the start pulse.
+
+Schedule
+--------
+
+A tile period is eight slots of 2048 cycles, 16,384 cycles in all. Slot ``e``
+is the row pass of element ``e`` (cycles 0 to 1023 of the slot) followed by
+the column pass of element ``e-1`` (cycles 1024 to 2047). In slot 0 the column
+half carries element 7 of the previous tile. A period whose start has the
+``seq_first`` flag has no data in that half (first period after reset, or after
+a drain).
+
+The sequencer in the top starts a period when a complete tile waits, the
+previous period has ended and the combine reports ``seq_ready``. Tiles are only
+taken while CTRL.ENABLE is 1. The start comes 32 cycles or
+more after the tile's last beat, so that the lanes' last writes and headroom
+reports have settled. When a period ends with no tile ready, the sequencer
+runs a drain: one slot with only the column pass of element 7, so that the last
+tile of a scan comes out. The next period after a drain has ``seq_first``.
+
+A lane begins a period at the first cycle, on or after the start pulse and the
+end of its previous period, at which its transform's frame counter is at 0.
+This keeps the transform's 32-point frames aligned without a reset of the
+pipeline. All lanes leave reset in the same cycle, so they stay in lockstep.
+
+The tile set of a period is free for the next tile once the row pass of element
+7 has read it. The top frees it at cycle 1088 of slot 7, which leaves room for
+the lanes' alignment (up to 31 cycles), the two stations and the read pipeline.
+
+Forward transform
+-----------------
+
+Samples are 16-bit two's-complement complex numbers. One radix-2 single-delay
+feedback pipeline per partition computes 32-point decimation-in-frequency
+transforms, one sample a cycle, in natural input order and bit-reversed output
+order. Each of the five stages combines ``a = x[i]`` and ``b = x[i+h]`` within
+blocks of ``2h`` points (``h`` = 16, 8, 4, 2, 1):
+
+.. code-block:: text
+
+   x[i]   = rnd1(a + b)                rnd1(v) = (v + 1) >>> 1
+   x[i+h] = twiddle(rnd1(a - b), i * 16 / h)
+
+``twiddle(d, k)`` multiplies by ``W^k = exp(-j*2*pi*k/32)`` (forward) or
+``exp(+j*2*pi*k/32)`` (inverse). ``k = 0`` passes ``d`` unchanged. Otherwise,
+with ``C`` and ``S`` the cosine and sine table values of the angle:
+
+.. code-block:: text
+
+   forward:  re = sat16((dr*C + di*S + 2^(T-2)) >>> (T-1))
+             im = sat16((di*C - dr*S + 2^(T-2)) >>> (T-1))
+   inverse:  re = sat16((dr*C - di*S + 2^(T-2)) >>> (T-1))
+             im = sat16((di*C + dr*S + 2^(T-2)) >>> (T-1))
+
+``T`` is TW_BITS (package parameter, 12, accepted 10 to 14). Output sample ``j``
+of a frame is bin ``bitrev5(j)``.
+
+The sine table has 129 entries, ``Q16[i] = round(sin(pi*i/256) * 32768)``
+limited to 32767, generated by ``model/tables.py`` into ``rtl/fre_sine_table.sv``.
+An angle of ``n/512`` turns (``n`` in 0..511) has ``S`` and ``C`` from the
+table by quarter-wave symmetry, each rounded to ``T`` bits as
+``min((Q16 + 2^(15-T)) >> (16-T), 2^(T-1) - 1)`` with its sign applied after
+rounding. The transform's ``W^k`` uses ``n = 16k``.
+
+Row pass of element ``e``: for ``y`` = 0..31 a frame of ``x`` = 0..31, the
+input ``s << NORM`` with zero imaginary part. Output ``j`` of row ``y`` is bin
+``kx = bitrev5(j)``. Four consecutive outputs are written as one word of the
+element's corner-turn bank (``e mod 2``) at address ``8y + j/4``, output
+``j mod 4`` in bits ``32(j mod 4)+31 : 32(j mod 4)``, real part low.
+
+The lane tracks the OR of ``mag(re) | mag(im)`` over the row pass's 1024
+outputs, with ``mag(v) = v >= 0 ? v : ~v`` (15 bits), and sets the element's
+column shift ``R[e] = min(lzc15(OR), 7)``.
+
+Column pass of element ``e``: for ``kx`` = 0..31 a frame of ``y`` = 0..31,
+reading the point of row ``y`` and bin ``kx`` and shifting both parts left by
+``R[e]``, which cannot overflow. Output ``j`` of column ``kx`` is bin
+``ky = bitrev5(j)``. The 1024 bins leave in the order ``b = 32*kx + j``.
+
+Rotation and weight
+-------------------
+
+With ``kxs`` and ``kys`` the signed bin numbers (``k < 16 ? k : k - 32``) and
+the element's shift vector ``(sx, sy)`` in 1/16 pixel (signed 8-bit):
+
+.. code-block:: text
+
+   n  = (kxs*sx + kys*sy) mod 512
+   yr = (ar*C + ai*S + 2^(T-2)) >>> (T-1)        17-bit result
+   yi = (ai*C - ar*S + 2^(T-2)) >>> (T-1)
+   r  = min(255, (kxs^2 + kys^2) >> 1)
+   w  = weight word r, element slot k, low T bits (unsigned, 2 integer bits)
+   zr = (yr*w + 2^(T-4)) >>> (T-3)               20-bit result
+   zi = (yi*w + 2^(T-4)) >>> (T-3)
+
+``(ar, ai)`` is the column-pass output. The rotation is by ``exp(-j*2*pi*n/512)``
+with the table values of angle ``n``. The lane sends ``out_spec = {zi, zr}``
+with the element's column shift ``R[e]`` on ``out_norm``. ``|z|`` stays below
+``2^19`` without saturation.
+
+Combine
+-------
+
+The combine aligns each lane's bin to a common scale and adds the four:
+
+.. code-block:: text
+
+   sum[b] = sum over lanes L of  z_L[b] << (7 - R_L)      (29 bits)
+
+and accumulates the eight elements of a tile into a 32-bit signed complex
+accumulator. Bin ``b`` of the tile set ``A`` lives in macro ``b mod 2`` of the
+set at address ``(b mod 512) >> 1``; bins ``b < 512`` use bits 63:0 of the word
+(real in 31:0) and bins ``b >= 512`` bits 127:64. The first element of a tile
+adds to zero and keeps the partner half of the word. The read-modify-write has
+an odd depth, so each macro sees a read or a write in any cycle, not both.
+
+The combine tracks the OR of ``mag32`` of every value written by the tile's last
+element (element 7) and sets ``P`` to the index of its highest one (0 when the
+OR is 0). The accumulator shift is ``Q = P - 14`` (-14 to 16).
+
+Inverse transform
+-----------------
+
+Pass 1: for ``kx`` = 0..31 a frame of ``ky`` = 0..31, reading bin
+``32*kx + bitrev5(ky)``, scaled to 16 bits:
+
+.. code-block:: text
+
+   Q > 0:   v = sat16((acc + 2^(Q-1)) >>> Q)
+   Q <= 0:  v = acc << -Q
+
+The inverse transform's output ``j`` is row ``y = bitrev5(j)``, written to the
+combine's two fakeram_256x64 corner-turn banks at word ``16*kx + j/2`` (macro
+``word >> 8``), output ``j mod 2`` in bits ``32(j mod 2)+31 : 32(j mod 2)``.
+The OR of ``mag(re) | mag(im)`` over pass 1 gives ``U = lzc15(OR)`` (0 to 15).
+
+Pass 2: for ``y`` = 0..31 a frame of ``kx`` = 0..31, each point shifted left by
+``U``. Output ``j`` is pixel ``x = bitrev5(j)``, and the pixel value is the real
+part. Pass 2 starts once pass 1 has written its last point. The pixels leave in
+raster order, four a beat, pixel ``x = 4i + m`` of row ``y`` in bits
+``16m+15:16m`` of beat ``8y + i``. Output backpressure stops pass 2 for as long
+as it lasts.
+
+Tile exponent
+-------------
+
+A tile's output pixels ``o`` relate to the reconstruction in photon counts by
+``o * 2^EXP``, with
+
+.. code-block:: text
+
+   EXP = Q + 2 - GAIN - NORM - U          (-48 to 18)
+
+which goes out as a 7-bit two's-complement number in TUSER[7:1] of every beat.
+The reconstruction is ``ifft2(sum over e of fft2(counts_e) * rot_e * w_e)``,
+with ``w`` the weight's real value, so a weight of 1.0 in every slot and zero
+shifts returns 32 times the mean photon count per element for a flat tile.
+
+Example (REPEATS 1, GAIN 7, 3 photons in one pixel for every element): each
+sum is 384, NORM is 6 and the row pass starts from 24,576. The row pass gives
+768 in each bin of that row, R is 5, and every column bin is 768 again. With
+unit weights each bin carries ``z = 2 * 768 = 1536``, the combine adds
+``32 * 1536 * 4 = 196,608``, Q is 3, and the inverse transform puts 24,576 at the
+pixel. EXP is ``3 + 2 - 7 - 6 - 0 = -8``, so the pixel reads 96 photons.
+
+Resets
+------
+
+``core_rst_n`` resets the whole engine. It is synchronised in the top by two
+flip-flops, pipelined to the partitions through the same stations as their
+data, and resets the control domain through a copy synchronised to
+``clk_ctrl`` that stays low for four control cycles after the core reset ends.
+Its minimum length is 8 cycles of ``clk``. During a core reset and for 8
+cycles after it ends ``s_axis_tready`` and every AXI4-Lite ready and valid are
+low, m_axis_tvalid is low, and all tiles held, in transform or in output are
+lost.
+
+``ctrl_rst_n`` alone resets the AXI4-Lite slave and every register to its reset
+value (CTRL.ENABLE 0). Its minimum length is 8 cycles of ``clk`` (four control
+cycles). The core domain goes on: tiles already taken finish with the values
+captured for them, and no new tile is taken until software sets ENABLE again.
+While ``ctrl_rst_n`` is low every AXI4-Lite ready and valid is low.
+
+Flip-flops have synchronous resets only. The clock divider runs through both
+resets and is set to phase 0 in the cycle in which the synchronised core reset
+ends, so ``clk_ctrl`` rises at the end of the first, third, fifth... cycle
+after it.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Registers
+     - Cycles
+   * - west port to lane input register, beat 0
+     - input register, pixel assembly, lane station, lane input
+     - 4
+   * - west port to lane input register, beat 1
+     - input register, lane station, lane input
+     - 3
+   * - lane output register to combine adder register
+     - channel station, combine input, transport, adder
+     - 4
+   * - top sequencer to lane and combine ``seq_`` and ``cfg_`` registers
+     - two stations
+     - 2, equal for every partition
+
+Precision and size
+------------------
+
+TW_BITS sets the width of the twiddles, rotation sines and weights, and is the
+parameter that moves size most. Throughput does not depend on it.

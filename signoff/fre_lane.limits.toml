@@ -1,0 +1,29 @@
+# Antwren-FRE lane: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned 24,000 cells; ceiling
+cells = 48000
+
+[limits]
+# 2% a rail in all, of which 0.5% inside a partition
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x128 = 1.4
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk_shift"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
