@@ -105,7 +105,7 @@ Top ports
      - scan shift (both 1 in the ``shift`` mode, both 0 in ``func``)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - TOP_CHAINS
+     - TOP_SCAN_CHAINS
      - south
      - lanes 0 to 3, then the combine, then the top's own chains
 

@@ -53,7 +53,9 @@ which the next tile overwrites (its first repeat writes without reading).
 GAIN, REPEATS and all 32 shift vectors are captured from the core-domain
 shadows of PARAM and SHIFT0..SHIFT31 when a tile's first beat is taken, and
 stay with that tile's set until the tile has been transformed. A register write
-after the first beat therefore applies to the next tile.
+reaches the core shadow no later than the cycle in which its BVALID rises, so a
+tile takes every value whose write response came before its first beat, and a
+write after the first beat applies to the next tile.
 
 Every pixel goes to the lanes with four flags: ``in_first`` (pixel 0 of repeat
 0), ``in_set`` (the tile set), ``in_fresh`` (repeat 0: write without reading)
@@ -79,7 +81,8 @@ lane at most every second cycle, so the read and the write of any cycle go to
 different macros.
 
 Each lane also keeps, per set, the OR of every sum that it writes during the
-tile (cleared by the tile's ``in_first``), and reports the set's headroom: the number of leading zeros of that
+tile, restarted by the write of the tile's first pixel so that late writes of
+a dropped tile do not count, and reports the set's headroom: the number of leading zeros of that
 15-bit OR, at most 14 (``seq_headroom0``, ``seq_headroom1``). The top takes the
 smallest headroom of the four lanes as the tile's input shift NORM (0 to 14),
 and sends it with the start pulse.
@@ -90,13 +93,17 @@ Schedule
 A tile period is eight slots of 2048 cycles, 16,384 cycles in all. Slot ``e``
 is the row pass of element ``e`` (cycles 0 to 1023 of the slot) followed by
 the column pass of element ``e-1`` (cycles 1024 to 2047). In slot 0 the column
-half carries element 7 of the previous tile. A period whose start has the
+half carries element 7 of the previous tile, so each lane keeps that tile's
+shift vectors and each element's column shift R until then, and the combine
+keeps each tile's GAIN and NORM with its accumulator set. A period whose start has the
 ``seq_first`` flag has no data in that half (first period after reset, or after
 a drain).
 
 The sequencer in the top starts a period when a complete tile waits, the
 previous period has ended and the combine reports ``seq_ready``. Tiles are only
-taken while CTRL.ENABLE is 1. The start comes 32 cycles or
+taken while CTRL.ENABLE is 1: while it is 0, ``s_axis_tready`` is low whenever
+the receiver waits for a first beat, and a beat with TUSER[0] that cuts a tile
+short drops that tile and is itself discarded. The start comes 32 cycles or
 more after the tile's last beat, so that the lanes' last writes and headroom
 reports have settled. When a period ends with no tile ready, the sequencer
 runs a drain: one slot with only the column pass of element 7, so that the last
@@ -200,7 +207,7 @@ set at address ``(b mod 512) >> 1``; bins ``b < 512`` use bits 63:0 of the word
 adds to zero and keeps the partner half of the word. The read-modify-write has
 an odd depth, so each macro sees a read or a write in any cycle, not both.
 
-The combine tracks the OR of ``mag32`` of the real and imaginary parts of every
+With ``mag32(v) = v >= 0 ? v : ~v`` (31 bits), the combine tracks the OR of ``mag32`` of the real and imaginary parts of every
 value written by the tile's last element (element 7), which are the final sums, and sets ``P`` to the index of its highest one (0 when the
 OR is 0). The accumulator shift is ``Q = P - 14`` (-14 to 16).
 
@@ -256,19 +263,24 @@ Resets
 flip-flops, pipelined to the partitions through the same stations as their
 data, and resets the control domain through a copy synchronised to
 ``clk_ctrl`` that stays low for four control cycles after the core reset ends.
-Its minimum length is 8 cycles of ``clk``. During a core reset and for 8
-cycles after it ends ``s_axis_tready`` and every AXI4-Lite ready and valid are
-low, m_axis_tvalid is low, and all tiles held, in transform or in output are
-lost.
+Its minimum length is 8 cycles of ``clk``. During a core reset ``s_axis_tready``,
+``m_axis_tvalid`` and every AXI4-Lite ready and valid are low, and all tiles
+held, in transform or in output are lost. After ``core_rst_n`` rises at the port,
+``s_axis_tready`` rises within 8 cycles of ``clk`` and the AXI4-Lite readies
+within 16, when the stretched control reset has ended.
 
 ``ctrl_rst_n`` alone resets the AXI4-Lite slave and every register to its reset
 value (CTRL.ENABLE 0). Its minimum length is 8 cycles of ``clk`` (four control
-cycles). The core domain goes on: tiles already taken finish with the values
+cycles), and the AXI4-Lite readies rise within 8 cycles of ``clk`` after it
+rises at the port. The core domain goes on: tiles already taken finish with the values
 captured for them, and no new tile is taken until software sets ENABLE again.
 While ``ctrl_rst_n`` is low every AXI4-Lite ready and valid is low.
 
-Flip-flops have synchronous resets only. The clock divider runs through both
-resets and is set to phase 0 in the cycle in which the synchronised core reset
+Flip-flops have synchronous resets only. The weight tables are SRAMs that no
+reset clears, so software loads them before the first tile. The clock divider
+runs through both resets and has no reset of its own, so in four-state
+simulation ``clk_ctrl`` and ``ctrl_phase`` are unknown until the first core
+reset ends. It is set to phase 0 in the cycle in which the synchronised core reset
 ends, so ``clk_ctrl`` rises at the end of the first, third, fifth... cycle
 after it.
 

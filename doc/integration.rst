@@ -1,0 +1,196 @@
+Antwren-FRE integration notes
+=============================
+
+The engine goes to chip integration as one hard block, ``fre_top``, which
+contains four placed copies of ``fre_lane`` and one of ``fre_combine``. It
+sits in the scan-head processor between the detector interface on the west and
+the frame writer on the east, with the AXI4-Lite fabric, the clock and the
+resets on the north and scan on the south. Its outline, pins and layers are
+given in :doc:`floorplan`, and its ports and registers in :doc:`interface`.
+
+Hand-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Levels
+     - Per
+   * - GDS
+     - ``fre_lane``, ``fre_combine``, and ``fre_top`` merged with both
+     - level
+   * - LEF abstract
+     - all three
+     - level
+   * - Liberty timing model
+     - all three
+     - corner (SS, TT, FF)
+   * - netlist after routing
+     - all three
+     - level
+   * - SPEF
+     - all three
+     - corner
+   * - SDC
+     - all three
+     - mode (func, shift)
+   * - clock-port latency
+     - ``fre_lane``, ``fre_combine``
+     - corner
+   * - port budgets
+     - all three (the partitions' in their SDC, the top's in :doc:`clocking`)
+     - mode
+   * - flat timing and clock tree reports
+     - ``fre_top`` with both partitions in place
+     - mode and corner
+
+Each Liberty view is written in a session with a single corner loaded, from an
+SDC that puts no driving cell on the clock port. A driving cell there would be
+counted into each arc of the model, and with several corners loaded each
+view would get the slow clock-to-output.
+
+Clock and I/O timing
+--------------------
+
+The ``clk`` pin takes ``clk_core`` (888.9 ps) in the functional mode and
+``clk_shift`` (10 ns) in the shift mode. The clock must keep running through
+each reset, because all resets are synchronous and the divider sets its phase
+at the core reset's release.
+
+The top's port budgets count from the mean clock arrival at the engine's port
+registers, not from the ``clk`` pin (derived in :doc:`clocking`, section I/O
+timing reference). This is a requirement on the parent:
+
+* The detector interface, the frame writer and the AXI4-Lite fabric must get
+  the clock at their registers that face the engine's ports at the engine's
+  mean port-register arrival, within 100 ps, at every corner.
+* The AXI4-Lite ports work on ``clk_ctrl``, which the fabric does not
+  receive. The fabric clocks its AXI4-Lite registers with ``clk`` and enables
+  them with ``ctrl_phase``, so they take and change data only at the ``clk``
+  edges at which ``clk_ctrl`` rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - mean clock arrival at the top's port registers
+     - about 480 ps (estimate)
+     - to be filled from the top's flat timing run
+     - to be filled from the top's flat timing run
+   * - ``fre_lane`` clock-port latency
+     - about 280 ps (estimate)
+     - to be filled from the lane's routed sign-off run
+     - to be filled from the lane's routed sign-off run
+   * - ``fre_combine`` clock-port latency
+     - about 280 ps (estimate)
+     - to be filled from the combine's routed sign-off run
+     - to be filled from the combine's routed sign-off run
+
+The SS figures will also be replaced by those runs.
+
+Resets
+------
+
+Both resets are active low and are synchronised inside, so they may be
+asserted and released without regard to ``clk``. What each reset
+clears and what the ports show are given in :doc:`interface`, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Use
+   * - ``core_rst_n``
+     - 8 ``clk`` cycles
+     - at power-up, and to abandon all tiles held in the engine
+   * - ``ctrl_rst_n``
+     - 8 ``clk`` cycles
+     - to reset the AXI4-Lite slave and the registers while the streams go on
+   * - both at once
+     - 8 ``clk`` cycles
+     - acts as ``core_rst_n``
+
+The first AXI4-Lite access may start in the first cycle after the readies
+rise. The weight tables are SRAMs, which no reset clears. After power-up
+software writes all 256 words of each lane's table (through WT_DATA0 to
+WT_DATA3 and WT_COMMIT, 1,024 commits in all), then the shift vectors and
+PARAM, and sets CTRL.ENABLE last. The tables keep their contents through
+either reset, while PARAM, the shift vectors and ENABLE return to 0.
+
+Scan
+----
+
+The shift mode has ``scan_en`` and ``test_mode`` both at 1 and ``clk`` at
+10 ns. ``test_mode`` also holds the SRAMs idle and runs the control flops
+on ``clk``. The scan ports are ``TOP_SCAN_CHAINS`` (70) bits wide, ordered
+from bit 0 as the interface lists them, and no chain leaves its partition or
+holds more than 500 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Chains of
+     - Count
+     - Longest chain
+   * - 11:0, 23:12, 35:24, 47:36
+     - lanes 0, 1, 2, 3
+     - 12 each
+     - to be filled from the lane's synthesis run
+   * - 57:48
+     - the combine
+     - 10
+     - to be filled from the combine's synthesis run
+   * - 69:58
+     - the top
+     - 12
+     - to be filled from the top's synthesis run
+
+Power
+-----
+
+The engine has one supply, VDD and VSS, with no power domains. Its supply pins
+are the top's M9 straps, and the parent feeds them at bumps that we take as
+one feed point a rail every 50 um along each strap. The engine's own static
+drop is budgeted at 2% of the supply from those points (0.5% inside a
+partition and 1.5% in the top, derived in :doc:`floorplan`). The parent's drop
+up to the feed points is outside that budget.
+
+The IR budget assumes 1.4 mW for each fakeram_256x128 and 0.8 mW for each
+fakeram_256x64, 68.8 mW of macro power in the die. The cells' power and the
+drop of each level are to be filled from the power and IR checks of the top's
+and the partitions' sign-off runs, on the activity of the workload run.
+
+Budgets outside the limits
+--------------------------
+
+Some budgets are not among the specification's limits and are set in the
+constraints. Apart from the asynchronous resets, they count from the mean
+clock arrival at the port registers like the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Budget
+   * - ``ctrl_phase``
+     - func
+     - output 400 ps on ``clk_core``
+   * - ``core_rst_n``, ``ctrl_rst_n``
+     - func, shift
+     - asynchronous, the wire to the first synchroniser stage within 888.9 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - shift
+     - 4,000 ps each way on ``clk_shift``
+   * - ``scan_out``
+     - func
+     - not sampled, no outside delay
+   * - lane and combine ports
+     - func
+     - 533 ps outside the partition, 356 ps inside
