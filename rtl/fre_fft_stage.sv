@@ -148,63 +148,150 @@ module fre_fft_stage #(
     assign twiddle_index = 4'(index[LEVEL-1:0]) << (4 - LEVEL);
     assign rotate_next = !upper && twiddle_index != 4'd0;
 
-    logic signed [T-1:0] cosine;
-    logic signed [T-1:0] sine;
-    logic                rotate;
-
-    if (HALF == 2) begin : g_fixed
-      assign cosine = COSINE[8*T +: T];
-      assign sine = SINE[8*T +: T];
-    end else begin : g_table
-      always_ff @(posedge clk) begin
-        if (advance) begin
-          cosine <= COSINE[twiddle_index*T +: T];
-          sine <= SINE[twiddle_index*T +: T];
-        end
-      end
-    end
+    logic               rotate;
+    logic               rotate_product;
+    logic signed [15:0] bypass_re;
+    logic signed [15:0] bypass_im;
 
     always_ff @(posedge clk) begin
       if (advance) begin
         rotate <= rotate_next;
+        rotate_product <= rotate;
+        bypass_re <= raw_re;
+        bypass_im <= raw_im;
       end
     end
 
-    // products
-    logic signed [PRODUCT_BITS-1:0] re_cosine;
-    logic signed [PRODUCT_BITS-1:0] im_sine;
-    logic signed [PRODUCT_BITS-1:0] im_cosine;
-    logic signed [PRODUCT_BITS-1:0] re_sine;
-    logic signed [15:0]             bypass_re;
-    logic signed [15:0]             bypass_im;
-    logic                           rotate_product;
+    localparam int TOTAL_BITS = PRODUCT_BITS + 2;
+    localparam logic signed [TOTAL_BITS-1:0] HALF_LSB = TOTAL_BITS'(1) << (T - 2);
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        re_cosine <= raw_re * cosine;
-        im_sine <= raw_im * sine;
-        im_cosine <= raw_im * cosine;
-        re_sine <= raw_re * sine;
-        bypass_re <= raw_re;
-        bypass_im <= raw_im;
-        rotate_product <= rotate;
+    logic signed [TOTAL_BITS-1:0] total_re;
+    logic signed [TOTAL_BITS-1:0] total_im;
+
+    if (HALF == 4) begin : g_quarter
+
+      // Only k = 4, 8, 12 occur, whose table values are 0 and two magnitudes,
+      // so four products by constants and a signed sum replace the multipliers.
+      localparam logic signed [T-1:0] DIAGONAL = COSINE[4*T +: T];
+      localparam logic signed [T-1:0] AXIS = SINE[8*T +: T];
+      localparam bit SINE_NEGATIVE = SINE[5*T-1];
+
+      logic [1:0] quadrant;
+      logic [1:0] quadrant_product;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          quadrant <= twiddle_index[3:2];
+          quadrant_product <= quadrant;
+        end
       end
+
+      logic signed [PRODUCT_BITS-1:0] re_diagonal;
+      logic signed [PRODUCT_BITS-1:0] im_diagonal;
+      logic signed [PRODUCT_BITS-1:0] re_axis;
+      logic signed [PRODUCT_BITS-1:0] im_axis;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          re_diagonal <= raw_re * DIAGONAL;
+          im_diagonal <= raw_im * DIAGONAL;
+          re_axis <= raw_re * AXIS;
+          im_axis <= raw_im * AXIS;
+        end
+      end
+
+      // k = 4: C = D, S = +-D; k = 12: C = -D, S = +-D; k = 8: C = 0, S = A
+      logic signed [TOTAL_BITS-1:0] cosine_re;
+      logic signed [TOTAL_BITS-1:0] cosine_im;
+      logic signed [TOTAL_BITS-1:0] sine_re;
+      logic signed [TOTAL_BITS-1:0] sine_im;
+
+      always_comb begin
+        if (quadrant_product == 2'd1) begin
+          cosine_re = TOTAL_BITS'(re_diagonal);
+          cosine_im = TOTAL_BITS'(im_diagonal);
+        end else if (quadrant_product == 2'd3) begin
+          cosine_re = -TOTAL_BITS'(re_diagonal);
+          cosine_im = -TOTAL_BITS'(im_diagonal);
+        end else begin
+          cosine_re = '0;
+          cosine_im = '0;
+        end
+        if (quadrant_product == 2'd2) begin
+          sine_re = TOTAL_BITS'(re_axis);
+          sine_im = TOTAL_BITS'(im_axis);
+        end else if (SINE_NEGATIVE) begin
+          sine_re = -TOTAL_BITS'(re_diagonal);
+          sine_im = -TOTAL_BITS'(im_diagonal);
+        end else begin
+          sine_re = TOTAL_BITS'(re_diagonal);
+          sine_im = TOTAL_BITS'(im_diagonal);
+        end
+      end
+
+      assign total_re = cosine_re + sine_im + HALF_LSB;
+      assign total_im = cosine_im - sine_re + HALF_LSB;
+
+    end else begin : g_general
+
+      // Three products instead of four: with m = C*(dr+di), the real part is
+      // m - di*(C-S) and the imaginary part m - dr*(C+S), exactly as the four.
+      logic signed [T-1:0] cosine;
+      logic signed [T:0]   cosine_minus_sine;
+      logic signed [T:0]   cosine_plus_sine;
+      logic signed [16:0]  raw_sum;
+
+      if (HALF == 2) begin : g_fixed
+        assign cosine = COSINE[8*T +: T];
+        assign cosine_minus_sine = (T+1)'(signed'(COSINE[8*T +: T])) - (T+1)'(signed'(SINE[8*T +: T]));
+        assign cosine_plus_sine = (T+1)'(signed'(COSINE[8*T +: T])) + (T+1)'(signed'(SINE[8*T +: T]));
+      end else begin : g_table
+        logic signed [T-1:0] table_cosine;
+        logic signed [T-1:0] table_sine;
+
+        assign table_cosine = COSINE[twiddle_index*T +: T];
+        assign table_sine = SINE[twiddle_index*T +: T];
+
+        always_ff @(posedge clk) begin
+          if (advance) begin
+            cosine <= table_cosine;
+            cosine_minus_sine <= (T+1)'(table_cosine) - (T+1)'(table_sine);
+            cosine_plus_sine <= (T+1)'(table_cosine) + (T+1)'(table_sine);
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          raw_sum <= 17'(raw_next_re) + 17'(raw_next_im);
+        end
+      end
+
+      logic signed [PRODUCT_BITS:0] common;
+      logic signed [PRODUCT_BITS:0] im_difference;
+      logic signed [PRODUCT_BITS:0] re_sum;
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          common <= raw_sum * cosine;
+          im_difference <= raw_im * cosine_minus_sine;
+          re_sum <= raw_re * cosine_plus_sine;
+        end
+      end
+
+      assign total_re = TOTAL_BITS'(common) - TOTAL_BITS'(im_difference) + HALF_LSB;
+      assign total_im = TOTAL_BITS'(common) - TOTAL_BITS'(re_sum) + HALF_LSB;
+
     end
 
     // round, saturate
-    localparam logic signed [PRODUCT_BITS:0] HALF_LSB = (PRODUCT_BITS+1)'(1) << (T - 2);
-
-    logic signed [PRODUCT_BITS:0] total_re;
-    logic signed [PRODUCT_BITS:0] total_im;
-    logic signed [PRODUCT_BITS-T+1:0] scaled_re;
-    logic signed [PRODUCT_BITS-T+1:0] scaled_im;
+    logic signed [TOTAL_BITS-T:0] scaled_re;
+    logic signed [TOTAL_BITS-T:0] scaled_im;
     logic signed [15:0] rotated_re;
     logic signed [15:0] rotated_im;
 
-    assign total_re = (PRODUCT_BITS+1)'(re_cosine) + (PRODUCT_BITS+1)'(im_sine) + HALF_LSB;
-    assign total_im = (PRODUCT_BITS+1)'(im_cosine) - (PRODUCT_BITS+1)'(re_sine) + HALF_LSB;
-    assign scaled_re = total_re[PRODUCT_BITS:T-1];
-    assign scaled_im = total_im[PRODUCT_BITS:T-1];
+    assign scaled_re = total_re[TOTAL_BITS-1:T-1];
+    assign scaled_im = total_im[TOTAL_BITS-1:T-1];
 
     always_comb begin
       if (scaled_re > 32767) begin
