@@ -127,7 +127,7 @@ Scan
 
 The shift mode has ``scan_en`` and ``test_mode`` both at 1 and ``clk`` at
 10 ns. ``test_mode`` also holds the SRAMs idle and runs the control flops
-on ``clk``. The scan ports are ``TOP_SCAN_CHAINS`` (70) bits wide, ordered
+on ``clk``. The scan ports are ``TOP_SCAN_CHAINS`` (64) bits wide, ordered
 from bit 0 as the interface lists them, and no chain leaves its partition or
 holds more than 500 flops.
 
@@ -138,18 +138,22 @@ holds more than 500 flops.
      - Chains of
      - Count
      - Longest chain
-   * - 11:0, 23:12, 35:24, 47:36
+   * - 9:0, 19:10, 29:20, 39:30
      - lanes 0, 1, 2, 3
-     - 12 each
-     - to be filled from the lane's synthesis run
-   * - 57:48
+     - 10 each
+     - to be filled from the lane's scan stitch
+   * - 49:40
      - the combine
      - 10
-     - to be filled from the combine's synthesis run
-   * - 69:58
+     - to be filled from the combine's scan stitch
+   * - 63:50
      - the top
-     - 12
-     - to be filled from the top's synthesis run
+     - 14
+     - to be filled from the top's scan stitch
+
+The counts come from the first synthesis (lane 3,628 flops, combine 3,619,
+top 5,220), at 400 flops a chain so that a fifth of the 500-flop limit is
+spare.
 
 Power
 -----

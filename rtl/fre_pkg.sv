@@ -3,10 +3,11 @@ package fre_pkg;
   // twiddle, rotation and weight width (10 to 14)
   parameter int TW_BITS = 12;
 
-  // scan chains, fixed from the first synthesis's flop count
-  parameter int LANE_SCAN_CHAINS = 12;
+  // scan chains: the first synthesis's flops (lane 3,628, combine 3,619,
+  // top 5,220) over 400, so that a fifth of each 500-flop chain is spare
+  parameter int LANE_SCAN_CHAINS = 10;
   parameter int COMBINE_SCAN_CHAINS = 10;
-  parameter int TOP_OWN_SCAN_CHAINS = 12;
+  parameter int TOP_OWN_SCAN_CHAINS = 14;
   parameter int TOP_SCAN_CHAINS = 4 * LANE_SCAN_CHAINS + COMBINE_SCAN_CHAINS + TOP_OWN_SCAN_CHAINS;
 
   // schedule
