@@ -1,7 +1,10 @@
 package fre_pkg;
 
-  // twiddle, rotation and weight width (10 to 14)
-  parameter int TW_BITS = 12;
+  // Twiddle, rotation and weight width, accepted from 10 to 14. The first
+  // synthesis gave lane 18,019 / 18,397 / 18,861 / 19,840 cells and combine
+  // 15,318 / 15,805 / 15,918 / 16,670 at 11 / 12 / 13 / 14 bits, so 14 comes
+  // nearest the planned 24,000 and 19,000.
+  parameter int TW_BITS = 14;
 
   // scan chains: the first synthesis's flops (lane 3,628, combine 3,619,
   // top 5,220) over 400, so that a fifth of each 500-flop chain is spare

@@ -1,0 +1,83 @@
+# Lane settings by stage
+
+# floorplan
+
+# 5556 sites by 460 rows: the macro row (84 um) over a logic band of 40 um, for
+# 52% utilization with the tree and repair in
+set die_width 300.024
+set die_height 124.2
+
+# A mirrored pair shares one channel for its 534 M4 pins, their hold buffers and
+# the routes down to the logic band (or up to M5/M6 over the macros).
+set macro_channel 14.04
+
+# Back to back macros keep a gap for the power straps' vias only, and no rows.
+set macro_gap 2.16
+
+# rows kept this far off a macro edge
+set macro_halo 1.08
+
+# One row along the north edge, in data-flow order from the west: tile set 0,
+# tile set 1, the corner-turn banks, the weight table. Each pair is MY then R0,
+# so its pins face the channel between them. The weight table is turned MY too,
+# so its pins face the rotator in the strip east of it.
+set macro_rows {
+  {north 0.0 {
+    {u_tile_banks.g_bank\[0\]\.} MY
+    {u_tile_banks.g_bank\[1\]\.} R0
+    {u_tile_banks.g_bank\[2\]\.} MY
+    {u_tile_banks.g_bank\[3\]\.} R0
+    {u_tile_banks.g_bank\[4\]\.} MY
+    {u_tile_banks.g_bank\[5\]\.} R0
+    {u_tile_banks.g_bank\[6\]\.} MY
+    {u_tile_banks.g_bank\[7\]\.} R0
+    {u_corner_turn.g_bank\[0\]\.} MY
+    {u_corner_turn.g_bank\[1\]\.} R0
+    {u_rotator.u_weight_table\.} MY
+  }}
+}
+set macro_columns {}
+set macro_places {}
+
+# Pins by edge, as {edge from to ports} in um along the edge. West and east pins
+# stay in the logic band under the macro row. The weight and configuration pins
+# sit over the east end, where the weight table and the rotator are; the
+# sequence pins over the middle, beside the clock.
+set clock_port clk
+set clock_x 150.012
+set pin_regions {
+  {left   2  38 {in_* rst_n}}
+  {right  2  38 {out_*}}
+  {top  110 145 {seq_start seq_first seq_drain seq_set seq_norm*}}
+  {top   60 100 {seq_headroom*}}
+  {top  155 239 {cfg_shift*}}
+  {top  240 299.5 {wt_*}}
+  {bottom 2 298 {scan_en test_mode}}
+}
+
+# Eight tracks of M4 or M5 between pins leave the router of the top room to
+# reach each one.
+set pin_pitch 0.384
+set pin_layers_horizontal M4
+set pin_layer_vertical M5
+
+# global placement
+
+# cells over the free rows, channels excluded
+set place_density 0.55
+
+# power grid
+
+# Straps every 5.4 um: three pairs cross each macro's M4 rails, and the drop
+# inside the lane stays well under its 0.5% share.
+set strap_m5_width 0.12
+set strap_m5_pitch 5.4
+set strap_m5_offset 0.3
+set strap_m6_width 0.288
+set strap_m6_pitch 5.4
+set strap_m6_offset 0.513
+
+# placement
+
+# repair aims this far past the clock, for the tree and wires still to come
+set setup_margin 20

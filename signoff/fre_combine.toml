@@ -1,0 +1,93 @@
+include = "signoff/fre_combine.limits.toml"
+design = "designs/fre_combine.json"
+
+[files]
+synth = "build/fre_combine/1_synth.v"
+odb = "build/fre_combine/6_final.odb"
+gds = "build/fre_combine/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_combine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_combine.shift.sdc"]
+
+# port budgets, derived in the combine's port constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in*"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "seq_ready"
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "out_ready"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.533]
+
+# scan ports, 40% of the shift period each way, and a tenth of the core cycle in functional mode
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.089]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.089]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the chains are stitched after global placement, so the netlist's scan muxes are compared with scan_en low"
+
+# supply
+# The combine has no sources of its own: its grid is fed over its block pins on M6.
+[power]
+mode = "func"

@@ -1,0 +1,98 @@
+include = "signoff/fre_lane.limits.toml"
+design = "designs/fre_lane.json"
+
+[files]
+synth = "build/fre_lane/1_synth.v"
+odb = "build/fre_lane/6_final.odb"
+gds = "build/fre_lane/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/fre_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fre_lane.shift.sdc"]
+
+# port budgets, derived in the lane's port constraints
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "seq_headroom*"
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "seq_*"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "wt_*"
+input_ns = [0.0, 0.533]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 0.533]
+
+# scan ports, 40% of the shift period each way, and a tenth of the core cycle in functional mode
+[[timing.port]]
+name = "scan_in"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in"
+modes = ["func"]
+input_ns = [0.0, 0.089]
+
+[[timing.port]]
+name = "scan_out"
+modes = ["func"]
+output_ns = [0.0, 0.089]
+
+# memories
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# the combine's memory, for the top's testbench that tests the lane in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# scan
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the chains are stitched after global placement, so the netlist's scan muxes are compared with scan_en low"
+
+# supply
+# The lane has no sources of its own: its grid is fed over its block pins on M6.
+[power]
+mode = "func"
