@@ -19,6 +19,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk_ctrl]
 # Test mode is off while the layout is built, so the control clock mux passes the
 # divided clock and the SRAM enables are live.
 set_case_analysis 0 [get_ports test_mode]
+# Synthesis does not carry that case analysis through the control clock select,
+# so the port clock's arc through it is cut by name: with test mode off only the
+# divided clock passes the select.
+set_disable_timing -from B1 -to Y [get_cells {u_clock_reset.u_ctrl_clock_mux.u_select}]
 
 # environment
 source [file join [file dirname [info script]] fre_environment.sdc]

@@ -423,13 +423,14 @@ Resets
    * - ``core_rst_n``
      - 8 ``clk`` cycles
      - everything, the control domain included
-     - ``s_axis_tready``, ``m_axis_tvalid`` and all AXI4-Lite valids and
-       readies low until 8 cycles after release
+     - ``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth cycle,
+       AXI4-Lite valids and readies from the eighth; ``s_axis_tready`` rises
+       within 12 cycles of the release, the AXI4-Lite readies within 16
    * - ``ctrl_rst_n``
      - 8 ``clk`` cycles
      - the AXI4-Lite slave and the registers
-     - all AXI4-Lite valids and readies low until 4 cycles after release; the
-       streams go on
+     - all AXI4-Lite valids and readies low from the eighth cycle until at
+       most 8 cycles after release; the streams go on
    * - both at once
      - 8 ``clk`` cycles
      - as ``core_rst_n``

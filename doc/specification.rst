@@ -263,26 +263,26 @@ Resets
 flip-flops, pipelined to the partitions through the same stations as their
 data, and resets the control domain through a copy synchronised to
 ``clk_ctrl`` that stays low for four control cycles after the core reset ends.
-Its minimum length is 8 cycles of ``clk``. During a core reset ``s_axis_tready``,
-``m_axis_tvalid`` and every AXI4-Lite ready and valid are low, and all tiles
-held, in transform or in output are lost. After ``core_rst_n`` rises at the port,
-``s_axis_tready`` rises within 8 cycles of ``clk`` and the AXI4-Lite readies
+Its minimum length is 8 cycles of ``clk``. The synchronisers delay its effect:
+``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth cycle of the
+reset and every AXI4-Lite ready and valid from the eighth, and all tiles held,
+in transform or in output are lost. After ``core_rst_n`` rises at the port,
+``s_axis_tready`` rises within 12 cycles of ``clk`` and the AXI4-Lite readies
 within 16, when the stretched control reset has ended.
 
 ``ctrl_rst_n`` alone resets the AXI4-Lite slave and every register to its reset
 value (CTRL.ENABLE 0). Its minimum length is 8 cycles of ``clk`` (four control
-cycles), and the AXI4-Lite readies rise within 8 cycles of ``clk`` after it
-rises at the port. The core domain goes on: tiles already taken finish with the values
+cycles). The AXI4-Lite readies and valids are low from the eighth cycle of the
+reset and rise within 8 cycles of ``clk`` after it rises at the port. The core domain goes on: tiles already taken finish with the values
 captured for them, and no new tile is taken until software sets ENABLE again.
-While ``ctrl_rst_n`` is low every AXI4-Lite ready and valid is low.
 
 Flip-flops have synchronous resets only. The weight tables are SRAMs that no
 reset clears, so software loads them before the first tile. The clock divider
 runs through both resets and has no reset of its own, so in four-state
 simulation ``clk_ctrl`` and ``ctrl_phase`` are unknown until the first core
-reset ends. It is set to phase 0 in the cycle in which the synchronised core reset
-ends, so ``clk_ctrl`` rises at the end of the first, third, fifth... cycle
-after it.
+reset ends. It is set to phase 0 in the cycle in which the top's own reset
+register releases, one cycle after the synchroniser, so ``clk_ctrl`` rises at
+the end of the first, third, fifth... cycle after that.
 
 Latencies
 ---------

@@ -247,7 +247,7 @@ module fre_lane (
   );
 
   // the gate may close only once the pipeline is empty
-  a_tail_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tail_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !busy |-> !fft_valid && !out_valid)
     else $error("transform clock stopped with data in flight");
 

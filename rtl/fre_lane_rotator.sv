@@ -352,7 +352,7 @@ module fre_lane_rotator #(
     out_norm <= pass_norm;
   end
 
-  a_weight_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_weight_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !((wt_valid || weight_write) && (column_read || b_valid)))
     else $error("weight write during a column pass");
 

@@ -205,7 +205,7 @@ module fre_lane_schedule (
 
   // A held start swaps the shift vectors at once, which is safe only after the
   // last column pass of the running period has taken its own.
-  a_start_accepted: assert property (@(posedge clk) disable iff (!rst_n)
+  a_start_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     seq_start |-> !pending && (!running || last_half))
     else $error("start while a start is held or before the last column pass of the period");
 

@@ -57,7 +57,7 @@ module fre_lane_tile_banks (
       .rdata(bank_data[128*b +: 128])
     );
 
-    a_one_access: assert property (@(posedge clk) disable iff (!rst_n)
+    a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $onehot0({write_hit, read_hit, row_hit}))
       else $error("tile bank %0d read and written in one cycle", b);
   end

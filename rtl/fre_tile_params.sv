@@ -1,0 +1,78 @@
+// Core-domain shadows of the control registers and the per-set copies of a
+// tile's parameters. A shadow loads in the core cycle after a control clock
+// edge, so it never samples a control register while it changes. A set copy
+// is taken from the shadows when the tile's first beat is taken and stays
+// until the next tile of that set begins.
+module fre_tile_params (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+  input  logic              ctrl_phase,
+
+  input  logic              shadow_load,
+  input  logic              ctrl_enable,
+  input  logic [2:0]        ctrl_gain,
+  input  logic [2:0]        ctrl_repeats_minus_one,
+  input  logic [511:0]      ctrl_shift_vectors,
+
+  output logic              enable,
+  output logic [2:0]        gain,
+  output logic [2:0]        repeats_minus_one,
+
+  input  logic              capture,
+  input  logic              capture_set,
+  output logic [1:0][511:0] set_shift_vectors,
+  output logic [1:0][2:0]   set_gain
+);
+
+  logic         load;
+  logic         shadow_clk;
+  logic [511:0] shift_vectors;
+
+  // shadows
+  assign load = shadow_load & ~ctrl_phase;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      enable <= 1'b0;
+    end else if (load) begin
+      enable <= ctrl_enable;
+    end
+  end
+
+  fre_clock_gate u_shadow_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .gated_clk (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk) begin
+    gain <= ctrl_gain;
+    repeats_minus_one <= ctrl_repeats_minus_one;
+    shift_vectors <= ctrl_shift_vectors;
+  end
+
+  // set copies
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic         set_clk;
+    logic [511:0] shift_copy;
+    logic [2:0]   gain_copy;
+
+    fre_clock_gate u_set_gate (
+      .clk       (clk),
+      .enable    (capture & (capture_set == set)),
+      .scan_en   (scan_en),
+      .gated_clk (set_clk)
+    );
+
+    always_ff @(posedge set_clk) begin
+      shift_copy <= shift_vectors;
+      gain_copy <= gain;
+    end
+
+    assign set_shift_vectors[set] = shift_copy;
+    assign set_gain[set] = gain_copy;
+  end
+
+endmodule
