@@ -280,7 +280,8 @@ Flip-flops have synchronous resets only. The weight tables are SRAMs that no
 reset clears, so software loads them before the first tile. The clock divider
 runs through both resets and has no reset of its own, so in four-state
 simulation ``clk_ctrl`` and ``ctrl_phase`` are unknown until the first core
-reset ends. It is set to phase 0 in the cycle in which the top's own reset
+reset ends, and the AXI4-Lite outputs until the stretched control reset has
+acted, at most 8 cycles of ``clk`` after that release. It is set to phase 0 in the cycle in which the top's own reset
 register releases, one cycle after the synchroniser, so ``clk_ctrl`` rises at
 the end of the first, third, fifth... cycle after that.
 

@@ -104,13 +104,23 @@ module fre_output (
   end
 
   // stream register
+  // TLAST and TUSER are reset too, so that no control output is unknown
+  // before the first beat.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       m_axis_tvalid <= 1'b0;
-    end else if (read) begin
-      m_axis_tvalid <= 1'b1;
-    end else if (m_axis_tready) begin
-      m_axis_tvalid <= 1'b0;
+      m_axis_tuser <= 8'd0;
+      m_axis_tlast <= 1'b0;
+    end else begin
+      if (read) begin
+        m_axis_tvalid <= 1'b1;
+      end else if (m_axis_tready) begin
+        m_axis_tvalid <= 1'b0;
+      end
+      if (read) begin
+        m_axis_tuser <= {head[72:66], head[64]};
+        m_axis_tlast <= head[65];
+      end
     end
   end
 
@@ -123,8 +133,6 @@ module fre_output (
 
   always_ff @(posedge stream_clk) begin
     m_axis_tdata <= head[63:0];
-    m_axis_tuser <= {head[72:66], head[64]};
-    m_axis_tlast <= head[65];
   end
 
   // tile tracking
