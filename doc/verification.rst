@@ -123,3 +123,178 @@ near one LSB rms.
 
 The check also confirms that the case files match the model. It fails when a
 sine table entry is corrupted (``check --bad-sine 64``).
+
+Top-level testbench
+-------------------
+
+The testbench ``tb/fre_tb.sv`` (module ``fre_tb``) holds one ``fre_top`` as
+``dut`` with the own SRAM, clock gate and buffer models of ``tb/models``, and
+checks it at its ports only. It reads the case files with ``$readmemh`` from
+the project root, and each run, chosen by ``+test=NAME``, ends with the line
+``BENCH PASS`` or ``BENCH FAIL``. ``+period_ns`` sets the clock period (0.889
+by default), ``+seed`` the bench's random sequence and ``+trace_axi`` prints
+every AXI4-Lite transfer.
+
+.. code-block:: text
+
+   verilator --binary --timing -j 4 --top-module fre_tb rtl/fre_pkg.sv \
+       rtl/fre_sine_pkg.sv rtl/*.sv tb/models/*.sv tb/fre_tb.sv
+   obj_dir/Vfre_tb +test=workload +period_ns=0.889
+
+The bench drives and samples every port at the falling edge of ``clk``, so it
+never races the design's rising edges. The AXI4-Lite signals change only at
+the falling edge of a cycle with ``ctrl_phase`` high, half a cycle before the
+``clk_ctrl`` edge that samples them. Before each tile the bench writes PARAM
+and the 32 SHIFT registers from the tile's descriptor (only those that
+change) and sets CTRL.ENABLE. For back-to-back tiles these writes are made
+while the previous tile streams, starting 16 cycles after its first beat, and
+they are answered at least 32 cycles before the next first beat. Weights are
+loaded through WT_DATA0..3 and WT_COMMIT for the 113 radial bins that a tile
+can address, ``r = min(255, (kx^2 + ky^2) >> 1)``, once per run and again
+after every core reset.
+
+Every output beat of a good tile is compared with its word in
+``NAME.expect.hex``, TUSER included. The bench also checks the framing of
+every beat (TUSER[0] on beat 0 only, TLAST on beat 255 only, one exponent in a
+tile), that a beat held by a low ``m_axis_tready`` is neither withdrawn nor
+changed, and that no tile comes out that no good input tile accounts for. A
+run ends with every expected tile out, STATUS 0 and TILES and DROPPED equal
+to the bench's counts. A watchdog ends a run that takes too long.
+
+Resets are held for a whole number of rising edges. From the eighth cycle of
+a reset until 8 cycles (core) or 4 cycles (control) after its release the
+bench requires every AXI4-Lite ready and valid low, and for a core reset also
+``s_axis_tready`` and ``m_axis_tvalid``. Its first AXI4-Lite access and its
+first input beat then start in the next cycle.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - What it checks
+   * - ``workload``
+     - workload
+     - four tiles at REPEATS 8 back to back: every tile against the model,
+       ``s_axis_tready`` high in every input cycle, and ``FIGURE tile_cycles``
+       (largest distance between first output beats) at most 16,384. It also
+       prints ``steady_from_ns`` and ``steady_to_ns``, the first output beats
+       of the first and last tile, as the window of steady activity.
+   * - ``single``
+     - single
+     - tiles at REPEATS 1 back to back, GAIN 0 to 7
+   * - ``backpressure``
+     - reset
+     - random ``m_axis_tready``, held low for 20,000 cycles during the first
+       tile and toggling every cycle during the second: no beat lost, repeated
+       or changed, and the input stalls while both tile sets are taken
+   * - ``registers``
+     - reset
+     - reset value of every register, strobes on every byte, reserved bits,
+       address bits 1:0, read-only registers, SLVERR on 15 unmapped
+       addresses, a read and a write of one register taken in one cycle,
+       DROPPED counting and clearing, weight words spoilt and rewritten
+       before a tile that starts in the cycle after the commit, SLVERR for
+       WT_COMMIT during input, period and held output, and the STATUS bits
+   * - ``core_reset``
+     - reset
+     - core reset during the output of a tile, with three tiles held, a
+       fourth at the input and AXI4-Lite reads in flight: quiet ports, first
+       access and beat in the first allowed cycle, reset values, loose beats
+       discarded and not counted, next tiles correct
+   * - ``ctrl_reset``
+     - reset
+     - control resets during the input of a tile and while it waits, with
+       transfers in flight: both tiles keep their captured values, every
+       register returns to its reset value, TILES and DROPPED are kept, a tile
+       offered with ENABLE 0 is held or discarded, later tiles correct
+   * - ``reset_length``
+     - reset
+     - resets of 8 cycles (core, control and both) asserted at every cycle of
+       a TILES read and of a PARAM write, then from random traffic with
+       framing errors and backpressure; the next tile after them is correct
+   * - ``framing``
+     - framing
+     - every framing code with N from 0 to 4094, a tile cut after 500 pixels
+       at REPEATS 1 and one cut inside a pixel: no output from a dropped tile,
+       DROPPED counts every drop and stops at 0xFFFF after 65,540 one-beat
+       tiles, and every good tile after them is correct
+   * - ``params``
+     - params
+     - PARAM and all shift vectors rewritten with random values during every
+       tile and while tiles wait for a period: each tile matches the model
+       with the values captured at its first beat
+   * - ``drain``
+     - reset
+     - input stopped after two tiles, both come out, and a tile whose last
+       beat arrives during the drain comes out after it
+   * - ``sparse``
+     - sparse
+     - the sparse tiles exact to the bit, the full-scale spot alone
+   * - ``random``
+     - params
+     - tiles in random order with bad tiles, input gaps, idle stretches long
+       enough for a drain, random ``m_axis_tready``, ``bready`` and ``rready``,
+       and register read-backs under traffic
+
+Several timings that the interface does not state are fixed by the bench: the
+distance of register writes from first beats given above, the weights being
+loaded again after a core reset, and ports quiet from the eighth cycle of a
+reset rather than from its first. With ENABLE 0 the bench accepts a tile that
+is held at its first beat as well as one that is taken and discarded.
+
+Results
+~~~~~~~
+
+All twelve runs were built with Verilator 5.046 and run at 0.889 ns on the
+RTL in its current state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Simulated cycles
+     - Result
+   * - ``workload``
+     - 99,300
+     - pass, ``tile_cycles`` 16,384
+   * - ``single``
+     - 85,500
+     - pass
+   * - ``backpressure``
+     - 85,500
+     - pass
+   * - ``registers``
+     - 61,900
+     - pass
+   * - ``core_reset``
+     - 86,600
+     - pass
+   * - ``ctrl_reset``
+     - 113,600
+     - pass
+   * - ``reset_length``
+     - 189,000
+     - fail: after a core reset alone of 8 cycles, asserted in the first four
+       cycles of an AXI4-Lite transfer, readies and valids are still high in
+       the reset's eighth cycle (low from the ninth)
+   * - ``framing``
+     - 201,400
+     - pass
+   * - ``params``
+     - 117,000
+     - pass
+   * - ``drain``
+     - 70,900
+     - pass
+   * - ``sparse``
+     - 113,600
+     - pass
+   * - ``random``
+     - 127,100
+     - pass
+
+The twelve runs take about 25 s together on one core.

@@ -29,7 +29,6 @@ module fre_clock_reset #(
   logic       divider_buffered;
   logic [2:0] settle_count;
   logic       ctrl_port_sync_n;
-  logic       core_settled_sync;
 
   // core reset synchroniser
   fre_sync u_core_reset_sync (
@@ -83,20 +82,14 @@ module fre_clock_reset #(
   end
 
   // control domain reset
-  // core_settled rises eight cycles after the release, at a falling control
-  // clock edge, so the control clock never samples it while it changes.
+  // The control clock is derived from clk, so core_settled enters the control
+  // domain as a timed path without a synchroniser; only the port reset needs one.
   fre_sync u_ctrl_reset_sync (
     .clk (clk_ctrl),
     .d   (ctrl_rst_n),
     .q   (ctrl_port_sync_n)
   );
 
-  fre_sync u_core_settled_sync (
-    .clk (clk_ctrl),
-    .d   (core_settled),
-    .q   (core_settled_sync)
-  );
-
-  assign ctrl_reset_n = ctrl_port_sync_n & core_settled_sync;
+  assign ctrl_reset_n = ctrl_port_sync_n & core_settled;
 
 endmodule
