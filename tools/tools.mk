@@ -16,7 +16,8 @@ synthesize = env DESIGN=$(1) NETLIST=$@ REPORTS=$(@D)/reports STAGES=$(@D)/1_syn
 
 # run one layout stage script: LEVEL SCRIPT INPUT
 layout = env LEVEL=$(1) INPUT=$(3) OUTPUT=$@ RESULTS=$(@D) REPORTS=$(@D)/reports \
-  SDC=$(SDC_$(1)) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" laypnr -threads $(THREADS) -no_splash -exit $(2)
+  SDC=$(SDC_$(1)) BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="$(BLOCK_LIBS_$(1))" REPAIR_SETTINGS=tools/repair.tcl \
+  laypnr -threads $(THREADS) -no_splash -exit $(2)
 
 # equivalence of the placed netlist with the RTL, scan_en held low
 # eqcheck refuses paths through a link, so its job runs from the real build folder.
