@@ -11,29 +11,39 @@ OPENROAD ?= openroad
 .DEFAULT_GOAL := place
 .SECONDARY:
 .SECONDEXPANSION:
-.PHONY: FORCE synth place floorplan pictures counts
+.PHONY: FORCE synth place floorplan views pictures counts
 
 # sources, packages first
 RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 BLACKBOXES_fre_top := fre_lane fre_combine
 
-# The top reads the partitions' abstracts, written from this checkpoint of each.
+# The top reads the partitions' abstracts and timing views, written from this
+# checkpoint of each; layout reads the slow views.
 ABSTRACT_SOURCE ?= 3_place
-BLOCK_LEFS_fre_top = $(BUILD)/fre_lane/fre_lane.lef $(BUILD)/fre_combine/fre_combine.lef
+PARTITIONS := fre_lane fre_combine
+CORNERS := slow typical fast
+BLOCK_LEFS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
+BLOCK_LIBS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
 
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= $(CONSTRAINTS)/$(level).sdc))
 
-# kit at the slow corner: RVT first, then LVT and SLVT
+# kit by corner, RVT first, then LVT and SLVT; synthesis and layout use the slow one
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
-  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
-  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+corner_libs = $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib
+CELL_LIBS := $(call corner_libs,SS)
 LIB_FILES := $(strip $(CELL_LIBS) $(MACRO_LIBS))
+
+# The SRAMs have a typical view only, which serves every corner.
+LIB_FILES_slow := $(LIB_FILES)
+LIB_FILES_typical := $(strip $(call corner_libs,TT) $(MACRO_LIBS))
+LIB_FILES_fast := $(strip $(call corner_libs,FF) $(MACRO_LIBS))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SC_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -46,7 +56,7 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS
 KIT := $(PLATFORM_DIR) $(LIB_FILES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
 
-include tools/tools.mk
+include tools/tools.mk tools/checks.mk
 -include $(filter-out tools/tools.mk,$(wildcard mk/*.mk))
 
 # A stage runs when the content of its inputs or its command changed; the sum
@@ -71,8 +81,9 @@ fi
 endef
 
 # A level's constraints are its own files and the shared environment.
-LEVEL_SDC = $(SDC_$*) $(wildcard $(CONSTRAINTS)/$*.*sdc $(CONSTRAINTS)/fre_environment.sdc)
-LAYOUT_SETTINGS = flow/common.tcl flow/$*.tcl $(LEVEL_SDC)
+level_sdc = $(SDC_$(1)) $(wildcard $(CONSTRAINTS)/$(1).*sdc $(CONSTRAINTS)/fre_environment.sdc)
+LEVEL_SDC = $(call level_sdc,$*)
+LAYOUT_SETTINGS = flow/common.tcl flow/$*.tcl $(LEVEL_SDC) $(BLOCK_LEFS_$*) $(BLOCK_LIBS_$*)
 
 # synthesis
 $(BUILD)/%/1_synth.v: $(RTL_FILES) tools/synth.tcl $$(LEVEL_SDC) FORCE
@@ -86,7 +97,7 @@ $(BUILD)/%/synth_summary.txt: $(BUILD)/%/1_synth.v
 	  $(@D)/reports/synth_cells.txt | tee $@
 
 # floorplan: die, macros and taps; power grid; pins; scan flops
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl $$(LAYOUT_SETTINGS) $$(BLOCK_LEFS_$$*) FORCE
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/1_synth.v flow/floorplan.tcl $$(LAYOUT_SETTINGS) FORCE
 	$(call run_stage,$(call layout,$*,flow/floorplan.tcl,$<),2_1_floorplan)
 
 $(BUILD)/%/2_2_pdn.odb: $(BUILD)/%/2_1_floorplan.odb flow/pdn.tcl $$(LAYOUT_SETTINGS) FORCE
@@ -105,21 +116,45 @@ $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/2_floorplan.odb flow/global_place.tc
 $(BUILD)/%/3_2_scan_stitch.odb: $(BUILD)/%/3_1_global_place.odb flow/scan_stitch.tcl $$(LAYOUT_SETTINGS) FORCE
 	$(call run_stage,$(call layout,$*,flow/scan_stitch.tcl,$<),3_2_scan_stitch)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_scan_stitch.odb flow/place.tcl $$(LAYOUT_SETTINGS) FORCE
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_2_scan_stitch.odb flow/place.tcl tools/repair.tcl $$(LAYOUT_SETTINGS) FORCE
 	$(call run_stage,$(call layout,$*,flow/place.tcl,$<),3_3_place)
 
 $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.odb ;
 
-# partition abstracts for the top
+# Partition views for the top: the abstract, and one timing view a corner, each
+# written in a session of its own so that no other corner's delays leak in. The
+# views come from constraints without driving cells (SDC_WITHOUT_DRIVERS).
 define abstract_rule
-$(BUILD)/$(1)/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
 	$$(call run_stage,$$(call layout,$(1),flow/abstract.tcl,$$<),abstract)
 endef
-$(foreach level,fre_lane fre_combine,$(eval $(call abstract_rule,$(level))))
+
+define timing_view_rule
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/$(ABSTRACT_SOURCE).odb flow/timing_view.tcl flow/common.tcl flow/$(1).tcl $(call level_sdc,$(1)) FORCE
+	$$(call run_stage,env LIB_FILES="$(LIB_FILES_$(2))" SDC_WITHOUT_DRIVERS=1 $$(call layout,$(1),flow/timing_view.tcl,$$<),view_$(2))
+endef
+
+$(foreach level,$(PARTITIONS),$(eval $(call abstract_rule,$(level))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call timing_view_rule,$(level),$(corner)))))
 
 # picture of the placed layout
-$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.def flow/picture.tcl FORCE
-	$(call run_stage,env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(OPENROAD) -no_splash -exit flow/picture.tcl,3_picture)
+$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.def flow/picture.tcl $$(BLOCK_LEFS_$$*) FORCE
+	$(call run_stage,env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ BLOCK_LEFS="$(BLOCK_LEFS_$*)" $(OPENROAD) -no_splash -exit flow/picture.tcl,3_picture)
+
+# Small pictures for the documents, at 0.25 um a pixel, written from the placed
+# layouts by the same script.
+DOC_IMAGES ?= doc/images
+doc_images := $(foreach level,$(LEVELS),$(DOC_IMAGES)/$(level)_placed.png)
+
+$(DOC_IMAGES)/%_placed.png: $(BUILD)/%/3_place.def flow/picture.tcl $$(BLOCK_LEFS_$$*)
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@echo "$@: picture"
+	@env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=0.25 BLOCK_LEFS="$(BLOCK_LEFS_$*)" \
+	  $(OPENROAD) -no_splash -exit flow/picture.tcl > $(BUILD)/$*/logs/doc_picture.log 2>&1 && [ -f $@ ] || \
+	  { tail -n 20 $(BUILD)/$*/logs/doc_picture.log; exit 1; }
+
+.PHONY: doc-images
+doc-images: $(doc_images)
 
 # equivalence of the placed netlist with the RTL
 space := $(subst ,, )
@@ -143,26 +178,24 @@ SHORT_fre_combine := combine
 SHORT_fre_top := top
 
 define level_targets
-.PHONY: $(SHORT_$(1))-synth $(SHORT_$(1))-counts $(SHORT_$(1))-floorplan $(SHORT_$(1))-place $(SHORT_$(1))-picture equivalence-$(SHORT_$(1)) $(SHORT_$(1))-clean
+.PHONY: $(SHORT_$(1))-synth $(SHORT_$(1))-counts $(SHORT_$(1))-floorplan $(SHORT_$(1))-place $(SHORT_$(1))-picture $(SHORT_$(1))-views equivalence-$(SHORT_$(1)) $(SHORT_$(1))-clean
 $(SHORT_$(1))-synth: $(BUILD)/$(1)/1_synth.v
 $(SHORT_$(1))-counts: $(BUILD)/$(1)/synth_summary.txt
-ifneq ($(1),fre_top)
 $(SHORT_$(1))-floorplan: $(BUILD)/$(1)/2_floorplan.odb
-endif
 $(SHORT_$(1))-place: $(BUILD)/$(1)/3_place.odb $(BUILD)/$(1)/3_place.png
 $(SHORT_$(1))-picture: $(BUILD)/$(1)/3_place.png
+ifneq ($(1),fre_top)
+$(SHORT_$(1))-views: $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
+endif
 equivalence-$(SHORT_$(1)): $(BUILD)/$(1)/equivalence/report.json
 $(SHORT_$(1))-clean:
 	rm -rf $(BUILD)/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_targets,$(level))))
 
-# The top's power grid and pins wait for its M7 to M9 grid; its floorplan ends
-# at the partitions, rows and taps for now.
-top-floorplan: $(BUILD)/fre_top/2_1_floorplan.odb
-
 synth: lane-synth combine-synth top-synth
 counts: lane-counts combine-counts top-counts
 floorplan: lane-floorplan combine-floorplan top-floorplan
-place: lane-place combine-place
-pictures: lane-picture combine-picture
+place: lane-place combine-place top-place
+views: lane-views combine-views
+pictures: lane-picture combine-picture top-picture

@@ -49,3 +49,8 @@ set_input_delay {*}$scan_arrival -max 89 [get_ports {scan_in scan_en}]
 set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in scan_en}]
 set_output_delay {*}$scan_arrival -max 89 [get_ports scan_out]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out]
+# scan_en settles between shift and capture with the clock at the 10 ns shift
+# period, which the shift mode times; the functional mode holds it at 0. Its
+# setup is therefore bounded here by half the shift period rather than by the
+# core cycle, and its hold stays live for repair.
+set_max_delay 5000 -from [get_ports scan_en]

@@ -4,8 +4,10 @@ set level $::env(LEVEL)
 set platform $::env(PLATFORM_DIR)
 set reports $::env(REPORTS)
 
+# Partitions come in as timing views in the top.
 proc read_libraries {} {
-  foreach lib $::env(LIB_FILES) {
+  set views [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]
+  foreach lib [concat $::env(LIB_FILES) $views] {
     read_liberty $lib
   }
 }
@@ -21,6 +23,9 @@ proc read_kit {} {
 proc read_timing {} {
   read_sdc $::env(SDC)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  foreach {layer resistance} $::layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
@@ -125,5 +130,13 @@ set clock_layers M2-M6
 
 # flops that may not end a scan chain, by instance name
 set scan_not_last ""
+
+# effort of the placed-stage repair, and whether it closes every end within
+# reach when the worst one cannot meet
+set repair_effort normal
+set repair_reachable_ends 0
+
+# resistance of layers that the kit's wire values leave out, by layer
+set layer_resistance {}
 
 source [file join [file dirname [info script]] $level.tcl]

@@ -56,13 +56,16 @@ set pin_layer_vertical M5
 
 # power grid
 
-# The same straps as the lane: three pairs cross each macro's M4 rails.
-set strap_m5_width 0.12
-set strap_m5_pitch 5.4
-set strap_m5_offset 0.3
-set strap_m6_width 0.288
-set strap_m6_pitch 5.4
-set strap_m6_offset 0.513
+# The same straps as the lane, as {layer width spacing pitch offset}: three
+# pairs cross each macro's M4 rails, and the M6 straps are the supply pins.
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_grid_cells {fakeram_.*}
+set macro_grid_connects {{M4 M5}}
 
 # global placement
 

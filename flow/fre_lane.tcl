@@ -68,14 +68,17 @@ set place_density 0.55
 
 # power grid
 
-# Straps every 5.4 um: three pairs cross each macro's M4 rails, and the drop
-# inside the lane stays well under its 0.5% share.
-set strap_m5_width 0.12
-set strap_m5_pitch 5.4
-set strap_m5_offset 0.3
-set strap_m6_width 0.288
-set strap_m6_pitch 5.4
-set strap_m6_offset 0.513
+# Straps as {layer width spacing pitch offset}, every 5.4 um: three pairs cross
+# each macro's M4 rails, and the drop inside the lane stays well under its 0.5%
+# share. The M6 straps are the lane's supply pins, which the top joins from M7.
+set grid_pin_layer M6
+set grid_straps {
+  {M5 0.12 0.072 5.4 0.3}
+  {M6 0.288 0.096 5.4 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_grid_cells {fakeram_.*}
+set macro_grid_connects {{M4 M5}}
 
 # placement
 

@@ -47,6 +47,43 @@ set pin_pitch 0.384
 set pin_layers_horizontal M6
 set pin_layer_vertical M7
 
+# power grid
+
+# The top's grid lies on M7 to M9 over the rails of its own rows. M7 straps land
+# on every M6 strap of the partitions at a pitch of 10.8 um, inside the 20 um
+# that the partitions' drop allows, and the parent feeds the M9 straps. The cut
+# pitches keep the V6 and V8 arrays of pdngen at the deck's spacing.
+set grid_pin_layer M9
+set grid_straps {
+  {M7 0.544 0.544 10.8 2.16}
+  {M8 1.6 1.6 21.6 4.32}
+  {M9 1.6 1.6 21.6 4.32}
+}
+set grid_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set macro_grid_cells {fre_lane fre_combine}
+set macro_grid_connects {{M6 M7 0.078}}
+
+# The kit gives M8 and M9 no resistance; these are its extraction rules' values.
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# global placement
+
+# The top's own cells take about 4% of the free rows; the density keeps them
+# near the partition pins that they serve.
+set place_density 0.55
+
+# placement
+
+# repair aims this far past the clock, for the tree and wires still to come
+set setup_margin 20
+
+# Under the layout constraints scan_en cannot reach the partitions within the
+# core cycle, so repair closes the other ends regardless. At the normal
+# effort the stream handshake (s_axis_tvalid to s_axis_tready) stayed 27 ps
+# short.
+set repair_effort high
+set repair_reachable_ends 1
+
 # scan
 
 # first stages of the synchronizers

@@ -1,4 +1,4 @@
-# Power grid: M1 and M2 rails, M5 and M6 straps, macros strapped on M5
+# Power grid: M1 and M2 rails, the level's straps, macros joined from above
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -10,20 +10,32 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M6 straps are the partition's supply pins; the top joins them from M7.
-define_pdn_grid -name core -voltage_domains CORE -pins M6
+# a connect is {lower upper} or {lower upper cut_pitch}
+proc connect {grid entry} {
+  lassign $entry lower upper cut_pitch
+  set options {}
+  if {$cut_pitch ne ""} {
+    lappend options -cut_pitch $cut_pitch
+  }
+  add_pdn_connect -grid $grid -layers [list $lower $upper] {*}$options
+}
+
+# The top straps are the level's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width $strap_m5_width -spacing 0.072 -pitch $strap_m5_pitch -offset $strap_m5_offset
-add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing 0.096 -pitch $strap_m6_pitch -offset $strap_m6_offset
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+foreach strap $grid_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+}
+foreach entry $grid_connects {
+  connect core $entry
+}
 
-# The macros' supply pins are M4 rails across their width, crossed by the M5
-# straps above them.
-define_pdn_grid -name macros -macro -cells {fakeram_.*} -voltage_domains CORE -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name macros -macro -cells $macro_grid_cells -voltage_domains CORE -halo $macro_halo
+foreach entry $macro_grid_connects {
+  connect macros $entry
+}
 
 pdngen
 

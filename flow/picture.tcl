@@ -1,7 +1,8 @@
 # Picture of a placed layout, from its DEF
 
 read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
+set blocks [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : ""}]
+foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS) $blocks] {
   read_lef $lef
 }
 read_def $::env(DEF)
@@ -19,5 +20,6 @@ foreach {control value} {
   lappend options -display_option [list $control $value]
 }
 
-# one pixel for every 0.1 um
-save_image -resolution 0.1 {*}$options $::env(IMAGE)
+# one pixel for every 0.1 um unless RESOLUTION says otherwise
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$options $::env(IMAGE)

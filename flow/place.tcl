@@ -5,6 +5,9 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint
 
+# tool settings for placement and repair
+source $::env(REPAIR_SETTINGS)
+
 # The scan links moved no cell; a short incremental pass places the port
 # buffers and lets the stitched flops settle. Repair leaves port buffers as
 # they are, and north inputs run some 90 um from their pins to the band, so
@@ -17,10 +20,14 @@ place_around_channels {
   detailed_placement
 }
 
+# Setup repair resizes the drivers of the SRAM write data, whose nets reach
+# pins up to 75 um up the closed channels, past their slew limit; a second
+# design repair puts them back.
 place_around_channels {
   estimate_parasitics -placement
   repair_design
   repair_timing -setup -setup_margin $setup_margin
+  repair_design
   detailed_placement
 }
 check_placement

@@ -8,3 +8,11 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-23,fre_combine,fb8a89d,synthesis,,,,,,,15918,TW_BITS 13 (run 001)
 2026-12-23,fre_combine,fb8a89d,synthesis,,,,,,,16670,TW_BITS 14 (run 001)
 2026-12-23,fre_top,fb8a89d,synthesis,,,,,,,10930,own cells at TW_BITS 12 (run 001)
+2026-12-23,fre_lane,38e2155,placement,17.5,0.0,26.2,0.099,18,3290.6,22384,TW_BITS 14 with scan and clock gates at SS; pin channels clear; 18 slew violations (run 002)
+2026-12-23,fre_combine,38e2155,placement,57.1,0.0,27.9,0.100,0,2830.4,18086,TW_BITS 14 with scan and clock gates at SS; pin channels clear (run 003)
+2026-12-23,fre_lane,uncommitted,placement,-32.4,-1008.3,26.2,0.099,4,,,strip of 2.16 um left open in the pin channels during repair; one logic cell in a channel (run 004)
+2026-12-23,fre_lane,uncommitted,placement,17.5,0.0,26.2,0.099,0,3293.1,22394,second design repair after setup repair (run 004)
+2026-12-23,fre_top,uncommitted,placement,-266.9,-1593.1,30.7,,0,,,first top placement with the partitions' placed views; scan_en unreachable and repair stopped early (run 005)
+2026-12-23,fre_top,uncommitted,placement,-259.3,-637.0,30.6,0.0995,0,2807.5,15778,reachable ends closed; only scan_en into four partitions misses; functional mode +75.0 (run 005)
+2026-12-23,fre_top,uncommitted,placement,-29.8,-29.8,30.6,,0,,,partitions rebuilt with scan_en at 533 ps outside in copies of their constraints (lane -6.9 and combine -9.9 then) (run 006)
+2026-12-23,fre_top,uncommitted,placement,-253.8,-577.1,30.4,0.0987,0,2828.9,16026,newer top RTL; high effort in the placement stage; only scan_en misses; functional mode +31.4 (run 005)
