@@ -11,8 +11,11 @@ floorplan and clocking documents. Later changes to the architecture get the
 same review.
 
 The covering tests are runs of the top-level testbench, RTL assertions and
-flow runs. None of them has run yet, so each is marked planned. The model's
-own check, which reproduces the worked example of the specification, passes.
+flow runs. Every testbench run passed on commit e353625 (the sign-off
+command's design and bench groups on ``fre_top``), with the RTL assertions
+live, and the placement runs are runs 003 and 005 in ``runs/``. The flat
+timing run of case 13 has not run yet. The model's own check, which
+reproduces the worked example of the specification, passes.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +39,7 @@ own check, which reproduces the worked example of the specification, passes.
        specification, section Schedule).
      - workload run against the model, and an RTL assertion in the lane that no
        corner-turn macro is asked to read and write in one cycle
-     - fixed, tests planned
+     - fixed, passes
    * - 2
      - serious
      - A tile set was held until the end of its period, and a period started
@@ -48,7 +51,7 @@ own check, which reproduces the worked example of the specification, passes.
      - workload run (``FIGURE tile_cycles`` against the goal of 16,384, and
        ``s_axis_tready`` high in steady state at REPEATS 8), and the
        backpressure run
-     - fixed, tests planned
+     - fixed, passes
    * - 3
      - serious
      - An accumulator word holds two bins and the macro has no write mask. A
@@ -58,7 +61,7 @@ own check, which reproduces the worked example of the specification, passes.
        keeps the partner half, and a word pairs bins ``b`` and ``b+512``.
      - workload and single runs, with different data in bins ``b`` and
        ``b+512``, against the model
-     - fixed, tests planned
+     - fixed, passes
    * - 4
      - serious
      - Element 7's column pass ran only in the next period, which needed a
@@ -69,7 +72,7 @@ own check, which reproduces the worked example of the specification, passes.
        ``seq_drain`` mark the first period and the drain.
      - drain run (input stops after N tiles, N tiles come out), and core_reset
        run (the first tile after each reset)
-     - fixed, tests planned
+     - fixed, passes
    * - 5
      - serious
      - The kit's fakeram simulation models OR each write into the old word
@@ -80,7 +83,7 @@ own check, which reproduces the worked example of the specification, passes.
        register across stalls.
      - all testbench runs, and the gate-level runs of sign-off, which name
        these models
-     - fixed, models in place, runs planned
+     - fixed, passes
    * - 6
      - serious
      - GAIN was applied at the input, but the exponent and the shadows were
@@ -90,7 +93,7 @@ own check, which reproduces the worked example of the specification, passes.
      - GAIN and REPEATS are captured at the tile's first beat and stay with
        its tile set (shift vectors as in case 12).
      - params run
-     - fixed, tests planned
+     - fixed, passes
    * - 7
      - serious
      - The divider stopped during a core reset, so AXI4-Lite valids stayed
@@ -105,7 +108,7 @@ own check, which reproduces the worked example of the specification, passes.
        mid-traffic and at its minimum length, valids and readies low
        throughout), the registers run (an access in the first cycle after each
        reset), and the flat timing run of the AXI4-Lite ports at SS and FF
-     - fixed, tests planned
+     - fixed, passes
    * - 8
      - serious
      - A tile one beat short left the beat count off until the next core
@@ -115,7 +118,7 @@ own check, which reproduces the worked example of the specification, passes.
        short by TUSER[0] is dropped and counted in DROPPED.
      - framing run (short tile, early and late TLAST, TUSER[0] inside a tile,
        the next tile against the model, DROPPED counting)
-     - fixed, tests planned
+     - fixed, passes
    * - 9
      - minor
      - Four 84 um accumulator banks in one column need 336 um, more than the
@@ -126,7 +129,7 @@ own check, which reproduces the worked example of the specification, passes.
        section Combine).
      - placement run of the combine with legal macros, and the floorplan
        check in CI
-     - fixed, tests planned
+     - fixed, passes
    * - 10
      - minor
      - Beat 0 passed through the pixel assembly register and a station and
@@ -136,7 +139,7 @@ own check, which reproduces the worked example of the specification, passes.
        the stations, which gives 4 cycles for beat 0 and 3 for beat 1.
      - RTL assertion on the latency from the west port to each lane's input
        register, and the single run
-     - fixed, tests planned
+     - fixed, passes
    * - 11
      - serious
      - The lanes were not told that a tile restarted. A tile cut short
@@ -144,7 +147,7 @@ own check, which reproduces the worked example of the specification, passes.
      - Each pixel reaches the lane with ``in_first``, ``in_set`` and
        ``in_fresh``, and the lane restarts its pixel count at ``in_first``.
      - framing run
-     - fixed, tests planned
+     - fixed, passes
    * - 12
      - serious
      - Shift vectors were shadowed at the tile's first column pass. A control
@@ -154,7 +157,7 @@ own check, which reproduces the worked example of the specification, passes.
        GAIN and REPEATS, kept with the tile set, and sent to the lanes with
        the start pulse.
      - params and ctrl_reset runs
-     - fixed, tests planned
+     - fixed, passes
    * - 13
      - serious
      - With all top leaves padded to the partitions' latency (about 480 ps at
@@ -177,4 +180,4 @@ own check, which reproduces the worked example of the specification, passes.
        tile exponent.
      - sparse run, and the model's worked example (the specification, section
        Tile exponent)
-     - fixed, model check passes, sparse run planned
+     - fixed, sparse run and model check pass

@@ -458,7 +458,7 @@ def case_sets():
     ]
 
     good = [TileDesc(seed=0x5000 + index, kind=0, value=0x3F, repeats=1, gain=index % 4 + 2,
-                     shifts=ism_shifts(1.0, (index, 0))) for index in range(7)]
+                     shifts=ism_shifts(1.0, (index, 0))) for index in range(8)]
     good[5].repeats = 2
     bad = [
         TileDesc(seed=0x5100, kind=0, value=0xFF, repeats=1, gain=7, framing=1, n=1),
@@ -467,6 +467,8 @@ def case_sets():
         TileDesc(seed=0x5103, kind=0, value=0xFF, repeats=1, gain=7, framing=1, n=2046),
         TileDesc(seed=0x5104, kind=0, value=0xFF, repeats=1, gain=7, framing=3, n=2047),
         TileDesc(seed=0x5105, kind=0, value=0xFF, repeats=2, gain=7, framing=1, n=4094),
+        # cut short after 500 pixels at REPEATS 1, the next tile in the same set
+        TileDesc(seed=0x5106, kind=0, value=0xFF, repeats=1, gain=7, framing=3, n=1000),
     ]
     sets["framing"] = [desc for pair in zip(good, bad + [None]) for desc in pair if desc is not None]
 
