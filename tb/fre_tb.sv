@@ -457,6 +457,9 @@ module fre_tb;
     axi_rready = 1'b1;
   endtask
 
+  // control cycles by which AW trails W in a write (negative: W trails AW)
+  int axi_address_lag = 0;
+
   task automatic engine_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobes,
                               output logic [1:0] response, output bit completed);
     int epoch;
@@ -479,8 +482,8 @@ module fre_tb;
     axi_awaddr = address;
     axi_wdata = data;
     axi_wstrb = strobes;
-    axi_awvalid = 1'b1;
-    axi_wvalid = 1'b1;
+    axi_awvalid = axi_address_lag <= 0;
+    axi_wvalid = axi_address_lag >= 0;
     address_taken = 1'b0;
     data_taken = 1'b0;
     response_waiting = 1'b0;
@@ -521,6 +524,12 @@ module fre_tb;
         break;
       end
       edges = edges + 1;
+      if (!address_taken && !axi_awvalid && edges >= axi_address_lag) begin
+        axi_awvalid = 1'b1;
+      end
+      if (!data_taken && !axi_wvalid && edges >= -axi_address_lag) begin
+        axi_wvalid = 1'b1;
+      end
       if (edges > AXI_TIMEOUT_EDGES) begin
         fail($sformatf("write to 0x%03h not completed after %0d control cycles", address, edges));
         break;
@@ -1659,6 +1668,18 @@ module fre_tb;
     expect_reg(REG_PARAM + 12'h2, 32'h0000_0502, "PARAM through byte address 0x00A after a write to 0x00B");
     checked("strobes on every byte of CTRL, PARAM, WT_DATA0..3 and SHIFT0/31, reserved bits read 0");
     checked("32 distinct shift vectors read back, address bits 1:0 ignored");
+
+    // AW and W apart: each write must land at its own address, and none at
+    // the address of the write before it
+    for (int lag = -3; lag <= 3; lag++) begin
+      axi_address_lag = lag;
+      write_reg(REG_SHIFT + 12'(4 * (lag + 3)), 32'(16'hC300 + 16'(lag + 3)), done);
+    end
+    axi_address_lag = 0;
+    for (int e = 0; e < 8; e++) begin
+      expect_reg(REG_SHIFT + 12'(4 * e), shadow_value(REG_SHIFT + 12'(4 * e)), $sformatf("SHIFT%0d after writes with AW and W apart", e));
+    end
+    checked("writes with W up to three control cycles ahead of AW and behind it, each at its own address");
 
     // read-only registers
     for (int i = 0; i < 3; i++) begin

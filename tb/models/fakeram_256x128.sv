@@ -1,6 +1,8 @@
 // Behavioural model of the fakeram_256x128 macro: a write replaces the word,
-// the read port returns the old word of the addressed row one cycle later,
-// and the output holds while ce_in is low.
+// and the read port returns the old word of the addressed row one cycle later.
+// The macro's output is not defined after a cycle with ce_in low (the kit's
+// model gives X there), so this model shifts it in every such cycle, and a
+// design that relied on a held output would show wrong results.
 module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
@@ -18,6 +20,8 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end
       rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {rd_out[126:0], ~rd_out[127]};
     end
   end
 
