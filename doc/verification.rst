@@ -40,6 +40,9 @@ element:
      - ``value`` at the spot pixel, 0 elsewhere
    * - 2 (spot on noise)
      - kind 1 plus ``x & 1``, limited to 255
+   * - 3 (graded by lane)
+     - ``(x & value) >> (2 * (element / 8))``, so that the lanes' column
+       shifts differ
 
 The files in ``tests/cases`` are readable by ``$readmemh``. Each starts with
 one comment line, and data lines carry no comments.
@@ -249,52 +252,47 @@ is held at its first beat as well as one that is taken and discarded.
 Results
 ~~~~~~~
 
-All twelve runs were built with Verilator 5.046 and run at 0.889 ns on the
-RTL in its current state.
+All twelve runs pass under the sign-off command's design and bench groups on
+``fre_top`` at commit c539de7, where Verilator builds the bench with random
+initial values and a time unit of 1 ns. The workload run gives
+``tile_cycles`` 16,384, and the runs take about 25 s together on one core.
+The ``reset_length`` run first failed: after a core reset alone of 8 cycles
+the AXI4-Lite readies were still high in its eighth cycle, because the core
+reset reached the control domain through a synchroniser that its derived
+clock does not need. The control domain now takes it directly.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's coverage group passes on ``fre_top`` (90% of lines
+and branches reached). Its mutant group passes with 26 of 30 mutants caught
+over all modules and 18 of 20 in control logic. The first mutant run caught
+24 of 30; of its survivors, one read a tile bank only through the macro's
+held output and one wrote on W alone. The macro models now change their
+output in every idle cycle, as the macro's output is not defined then, and
+the registers run writes with AW and W up to three control cycles apart.
+Both mutants are caught since.
+
+The survivors of the last run, each of which no test at the ports can
+reach, are listed as weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Simulated cycles
-     - Result
-   * - ``workload``
-     - 99,300
-     - pass, ``tile_cycles`` 16,384
-   * - ``single``
-     - 85,500
-     - pass
-   * - ``backpressure``
-     - 85,500
-     - pass
-   * - ``registers``
-     - 61,900
-     - pass
-   * - ``core_reset``
-     - 86,600
-     - pass
-   * - ``ctrl_reset``
-     - 113,600
-     - pass
-   * - ``reset_length``
-     - 189,000
-     - fail: after a core reset alone of 8 cycles, asserted in the first four
-       cycles of an AXI4-Lite transfer, readies and valids are still high in
-       the reset's eighth cycle (low from the ninth)
-   * - ``framing``
-     - 201,400
-     - pass
-   * - ``params``
-     - 117,000
-     - pass
-   * - ``drain``
-     - 70,900
-     - pass
-   * - ``sparse``
-     - 113,600
-     - pass
-   * - ``random``
-     - 127,100
-     - pass
-
-The twelve runs take about 25 s together on one core.
+   * - Mutant
+     - Why it survives
+   * - ``valid1`` stuck at 1 in the combine's ``pipe_busy``
+     - it only keeps a clock gate open longer
+   * - ``row_index[1:0] == 3`` stuck at 1 in the lane's corner-turn write
+     - each partly filled word is written early and then again whole, into
+       the bank that the column pass does not read
+   * - ``~test_mode`` stuck at 1 in a 256x64 wrapper
+     - the bench never raises ``test_mode``, so the SRAMs' idle hold in test
+       mode is untested
+   * - ``fft_valid`` stuck at 1 in the rotator's valid
+     - the transform's column tag is low whenever its output is not valid
+   * - the reset of the receiver's ``tile_done`` lost
+     - the register follows ``good_end`` in every cycle, which is low in reset
+   * - TUSER ignored in the receiver's ``continue_beat``
+     - the extra pixel that it sends on a cut tile lands in the dropped set,
+       which the next tile's first repeat overwrites

@@ -2,7 +2,7 @@
 
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
-CI_SIGNOFF_GROUPS ?= lock,design,bench
+CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants
 
 CI_STEPS := \
   lane-quick combine-quick top-quick \
@@ -20,7 +20,7 @@ endef
 
 ci:
 	@rm -rf $(CI_DIR)/status
-	-@$(MAKE) --no-print-directory -k $(addprefix ci-,$(CI_STEPS))
+	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_STEPS))
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  if [ "$$(cat $(CI_DIR)/status/$$step 2>/dev/null)" = pass ]; then \

@@ -300,6 +300,10 @@ def counts(desc):
         result = np.where(spot, desc.value, 0)
     elif desc.kind == 2:
         result = np.minimum(np.where(spot, desc.value, 0) + (x & 1), 255)
+    elif desc.kind == 3:
+        # each lane two bits weaker than the one before, so the lanes' column
+        # shifts differ
+        result = (x & desc.value) >> (2 * (element.astype(np.int64) >> 3))
     else:
         raise ValueError(f"unknown kind {desc.kind}")
     return result.astype(np.int64)
@@ -443,6 +447,9 @@ def case_sets():
         TileDesc(seed=0x3002, kind=1, value=255, spot=1023, repeats=1, gain=7, shifts=ism),
         TileDesc(seed=0x3003, kind=2, value=200, spot=32 * 5 + 20, repeats=1, gain=7, shifts=ism),
         TileDesc(seed=0x3004, kind=1, value=0, spot=0, repeats=1, gain=7, shifts=ism),
+        # a peak sum of 3, in tile set 1, and counts graded by lane
+        TileDesc(seed=0x3005, kind=1, value=3, spot=32 * 9 + 30, repeats=1, gain=0, shifts=ism),
+        TileDesc(seed=0x3006, kind=3, value=0xFF, repeats=1, gain=4, shifts=ism),
     ]
 
     sets["params"] = [

@@ -349,6 +349,8 @@ module fre_tb;
     value = tile_mem[tile*TILE_WORDS+2];
     if (kind == 0) begin
       count = x & value;
+    end else if (kind == 3) begin
+      count = (x & value) >> (2 * (element >> 3));
     end else begin
       count = (32'(pixel) == tile_mem[tile*TILE_WORDS+3]) ? value : 32'd0;
       if (kind == 2) begin
