@@ -22,12 +22,15 @@ The design is **not signed off**. The RTL is complete at full size and passes
 the testbench; the lane and the combine are placed within the setup target
 and the top is placed with them as abstracts. Clock trees, routing, GDS and
 the sign-off runs of the layout are the next work. Figures below come from
-commit e23bcd9 and the runs named (runs/), unless a row says otherwise.
+commit e23bcd9 and the runs named (runs/), the testbench, mutant and coverage
+rows from commit c539de7 onwards.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16,384 cycles a tile | 16,384 (`FIGURE tile_cycles`) | testbench workload run |
 | Testbench | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench`, fre_top |
+| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, lane and combine pass | `signoff --only mutants` on each level |
+| Coverage | 90% of lines and branches | passes on every level | `signoff --only coverage` on each level |
 | Placed setup slack at SS, ideal clocks | no worse than -44 ps | lane +17.5 ps, combine +57.1 ps, top +31.4 ps (functional mode) | runs 002, 003, 005 |
 | Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 19,840, 16,670, 10,962 synthesized at TW_BITS 14 | runs 001, 005 |
 | SLVT share | at most 28% of cells | lane 12.4%, combine 16.1%, top 5.5% (placed) | runs 002, 003, 005 |
@@ -56,7 +59,8 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the quick sign-off groups of every level (lock, design, testbench),
+It runs the quick sign-off groups of every level (lock, design, testbench,
+mutants),
 the lane's flow through placement, the equivalence of that netlist with the
 RTL, the early sign-off of every level, and the floorplan check, and ends in
 a line `ci: N passed, N failed`.
