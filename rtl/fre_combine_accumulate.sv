@@ -348,9 +348,19 @@ module fre_combine_accumulate (
 
   assign seq_ready = !busy[~acc_set];
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int bank = 0; bank < 4; bank++) begin
         assert (!(accumulate_read[bank] && accumulate_write[bank]))
           else $error("accumulator macro %0d read and written in one cycle", bank);

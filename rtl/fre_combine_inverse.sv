@@ -378,9 +378,19 @@ module fre_combine_inverse (
   assign pixel_x = fre_pkg::bitrev5(fft_index);
   assign pixel_value = fft_re;
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(turn_write && turn_read))
         else $error("corner-turn bank read and written in one cycle");
     end

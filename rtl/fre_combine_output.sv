@@ -106,9 +106,19 @@ module fre_combine_output (
     end
   end
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // hazards
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!out_valid || ready_q)
         else $error("output beat sent without out_ready in the cycle before");
     end

@@ -246,8 +246,18 @@ module fre_lane (
     .out_norm(out_norm)
   );
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // the gate may close only once the pipeline is empty
-  a_tail_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_tail_empty: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !busy |-> !fft_valid && !out_valid)
     else $error("transform clock stopped with data in flight");
 

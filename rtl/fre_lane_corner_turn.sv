@@ -74,6 +74,16 @@ module fre_lane_corner_turn (
     end
   end
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // banks
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       write_hit;
@@ -94,7 +104,7 @@ module fre_lane_corner_turn (
       .rdata(bank_data[128*b +: 128])
     );
 
-    a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_one_access: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       !(write_hit && read_hit))
       else $error("corner-turn bank %0d asked to read and write in one cycle", b);
   end
@@ -140,7 +150,7 @@ module fre_lane_corner_turn (
 
   assign column_norms = {norm[1], norm[0]};
 
-  a_row_order: assert property (@(posedge transform_clk) disable iff (rst_n !== 1'b1)
+  a_row_order: assert property (@(posedge transform_clk) disable iff (!checks_armed || rst_n !== 1'b1)
     row_valid |-> row_index == position[4:0])
     else $error("row output %0d arrived at frame position %0d", position, row_index);
 

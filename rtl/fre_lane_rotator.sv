@@ -352,7 +352,17 @@ module fre_lane_rotator #(
     out_norm <= pass_norm;
   end
 
-  a_weight_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_weight_write: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     !((wt_valid || weight_write) && (column_read || b_valid)))
     else $error("weight write during a column pass");
 

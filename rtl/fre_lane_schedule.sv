@@ -203,9 +203,19 @@ module fre_lane_schedule (
     end
   end
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A held start swaps the shift vectors at once, which is safe only after the
   // last column pass of the running period has taken its own.
-  a_start_accepted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_start_accepted: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     seq_start |-> !pending && (!running || last_half))
     else $error("start while a start is held or before the last column pass of the period");
 

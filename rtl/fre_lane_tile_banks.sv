@@ -25,6 +25,16 @@ module fre_lane_tile_banks (
   output logic [1023:0] bank_data
 );
 
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 8; b++) begin : g_bank
     logic       write_hit;
     logic       read_hit;
@@ -57,7 +67,7 @@ module fre_lane_tile_banks (
       .rdata(bank_data[128*b +: 128])
     );
 
-    a_one_access: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_one_access: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
       $onehot0({write_hit, read_hit, row_hit}))
       else $error("tile bank %0d read and written in one cycle", b);
   end

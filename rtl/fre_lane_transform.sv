@@ -121,7 +121,17 @@ module fre_lane_transform (
   assign out_column = out_tag[0];
   assign out_first = out_tag[1];
 
-  a_frame_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  a_frame_aligned: assert property (@(posedge clk) disable iff (!checks_armed || rst_n !== 1'b1)
     sample_valid && sample_first |-> phase == 5'd0)
     else $error("pass started at frame position %0d", phase);
 

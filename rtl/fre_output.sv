@@ -146,7 +146,17 @@ module fre_output (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!reset_n) station_valid |-> count < 4'(DEPTH))
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || !reset_n) station_valid |-> count < 4'(DEPTH))
     else $error("skid buffer written while full");
 
 endmodule

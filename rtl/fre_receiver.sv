@@ -290,13 +290,23 @@ module fre_receiver (
   assign port_beat0 = start | (continue_beat & ~beat_count[0]);
   assign port_beat1 = continue_beat & beat_count[0];
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  // The checks start once the reset has acted, since a netlist simulation
+  // starts from any state.
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed || !reset_n)
     $past(port_beat1, 2) |-> lane_valid == 4'hF
       && lane_data[2] == $past(s_axis_tdata[63:0], 2)
       && lane_data[3] == $past(s_axis_tdata[127:64], 2))
     else $error("beat 1 did not reach the lane stations two cycles after the port");
 
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!checks_armed || !reset_n)
     $past(port_beat0, 3) && $past(port_beat1, 2) |-> lane_valid == 4'hF
       && lane_data[0] == $past(s_axis_tdata[63:0], 3)
       && lane_data[1] == $past(s_axis_tdata[127:64], 3))
