@@ -1198,6 +1198,9 @@ module fre_tb;
   real first_out_ns[$];
   bit hold_pending = 1'b0;
   logic [72:0] hold_payload = '0;
+  // A netlist run starts from any state, so m_axis is judged only once the
+  // first core reset has ended.
+  bit outputs_judged = 1'b0;
 
   function automatic void flush_outputs();
     exp_queue.delete();
@@ -1289,9 +1292,9 @@ module fre_tb;
         fail("m_axis withdrew or changed a beat while tready was low");
       end
     end
-    hold_pending = m_axis_tvalid === 1'b1 && !ready;
+    hold_pending = outputs_judged && m_axis_tvalid === 1'b1 && !ready;
     hold_payload = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
-    if (m_axis_tvalid === 1'b1 && ready) begin
+    if (outputs_judged && m_axis_tvalid === 1'b1 && ready) begin
       take_output_beat();
     end
   end
@@ -1360,6 +1363,9 @@ module fre_tb;
     end
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
+    if (core) begin
+      outputs_judged = 1'b1;
+    end
     quiet_to = cycle + (core ? 8 : 4);
     axi_allowed_cycle = quiet_to + 1;
     if (core) begin
