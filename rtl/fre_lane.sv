@@ -156,12 +156,20 @@ module fre_lane (
     .bank_data(tile_data)
   );
 
-  // Reset must reach the gated registers, so it opens the gate as well.
+  // Reset must reach the gated registers, so it opens the gate as well. It
+  // does so through a register, because the gate's clock arrives early and
+  // left the path from the reset port 28 ps short; the gated registers then
+  // take the reset from its second cycle on.
   logic transform_clk;
+  logic reset_opens_gate;
+
+  always_ff @(posedge clk) begin
+    reset_opens_gate <= !rst_n;
+  end
 
   fre_clock_gate u_transform_gate (
     .clk(clk),
-    .enable(busy || !rst_n),
+    .enable(busy || reset_opens_gate),
     .scan_en(scan_en),
     .gated_clk(transform_clk)
   );
