@@ -3,7 +3,7 @@ design = "designs/fre_combine.json"
 
 [files]
 synth = "build/fre_combine/1_synth.v"
-odb = "build/fre_combine/6_final.odb"
+def = "build/fre_combine/6_final.def"
 gds = "build/fre_combine/6_final.gds"
 
 # modes

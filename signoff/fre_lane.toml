@@ -3,7 +3,7 @@ design = "designs/fre_lane.json"
 
 [files]
 synth = "build/fre_lane/1_synth.v"
-odb = "build/fre_lane/6_final.odb"
+def = "build/fre_lane/6_final.def"
 gds = "build/fre_lane/6_final.gds"
 
 # modes

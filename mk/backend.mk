@@ -1,0 +1,77 @@
+# Layout after placement: clock tree, routing, final database, GDS and the
+# partitions' routed views
+include tools/backend.mk
+
+BACKEND_SETTINGS = flow/backend.tcl $(LAYOUT_SETTINGS)
+
+# clock tree, SRAMs hung on it, repair at both corners
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/3_place.odb flow/cts.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_corners,$*,flow/cts.tcl,$<),4_cts)
+
+# global route, repair on its wires
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/4_cts.odb flow/global_route.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_corners,$*,flow/global_route.tcl,$<),5_1_grt)
+
+# detailed route
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/route.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_corners,$*,flow/route.tcl,$<),5_route)
+
+# repair of what is left on the extracted routes
+$(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_corners,$*,flow/eco.tcl,$<),5_3_eco)
+
+# fill, final database, DEF and SPEF, extracted timing
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/finish.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_corners,$*,flow/finish.tcl,$<),6_final)
+
+$(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
+
+# GDS, merged with the kit's cell layouts; the SRAMs have none and stay black boxes
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= python3
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --top $(2) --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS_$(2)) --gds $(GDS_FILES) --allow-empty 'fakeram.*' --output $@
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
+	$(call run_stage,$(call merge_gds,$<,$*),6_gds)
+
+# Routed views of a partition for the top, each corner in a session of its
+# own. They are written under views/routed/ and copied over the placed views
+# that the Makefile's view rules write, together with the clock-port latency
+# of each corner.
+define routed_view_rule
+$(BUILD)/$(1)/views/routed/$(1)_$(2).lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/routed_view.tcl \
+  flow/backend.tcl flow/common.tcl flow/$(1).tcl $$$$(call level_sdc,$(1)) FORCE
+	$$(call run_stage,$$(call layout_corner,$(1),flow/routed_view.tcl,$$<,$(2)),routed_view_$(2))
+endef
+
+define routed_views_rule
+$(BUILD)/$(1)/views/routed/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
+	$$(call run_stage,$$(call layout,$(1),flow/abstract.tcl,$$<),routed_abstract)
+
+$(BUILD)/$(1)/reports/clock_port_latency.txt: $(BUILD)/$(1)/views/routed/$(1).lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/routed/$(1)_$(corner).lib)
+	@cat $(foreach corner,$(CORNERS),$(BUILD)/$(1)/reports/clock_port_latency_$(corner).txt) > $$@
+	@cp $(BUILD)/$(1)/views/routed/$(1).lef $(BUILD)/$(1)/views/$(1).lef
+	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/views/routed/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).lib;)
+	@cat $$@
+endef
+
+$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call routed_view_rule,$(level),$(corner)))))
+$(foreach level,$(PARTITIONS),$(eval $(call routed_views_rule,$(level))))
+
+# targets by level
+BACKEND_SHORT_fre_lane := lane
+BACKEND_SHORT_fre_combine := combine
+
+define backend_targets
+.PHONY: $(BACKEND_SHORT_$(1))-cts $(BACKEND_SHORT_$(1))-grt $(BACKEND_SHORT_$(1))-route $(BACKEND_SHORT_$(1))-final $(BACKEND_SHORT_$(1))-gds $(BACKEND_SHORT_$(1))-routed-views
+$(BACKEND_SHORT_$(1))-cts: $(BUILD)/$(1)/4_cts.odb
+$(BACKEND_SHORT_$(1))-grt: $(BUILD)/$(1)/5_1_grt.odb
+$(BACKEND_SHORT_$(1))-route: $(BUILD)/$(1)/5_route.odb
+$(BACKEND_SHORT_$(1))-final: $(BUILD)/$(1)/6_final.odb
+$(BACKEND_SHORT_$(1))-gds: $(BUILD)/$(1)/6_final.gds
+$(BACKEND_SHORT_$(1))-routed-views: $(BUILD)/$(1)/reports/clock_port_latency.txt
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call backend_targets,$(level))))
