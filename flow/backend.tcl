@@ -1,7 +1,5 @@
 # Corners, settings and clock reports of the stages after placement
 
-source [file join [file dirname [info script]] common.tcl]
-
 # port buffers put back before the tree
 set restored_port_buffer BUFx6f_ASAP7_75t_SL
 
@@ -41,6 +39,12 @@ set sram_tap_lead 60
 # allowed. The leaf stands this far under the clock pins instead.
 set sram_leaf_drop 8.0
 
+# SRAM leaves and their pads go on the via column of this strap layer. The
+# pads are small, since they serve as delay and draw their current from the
+# same few vias.
+set sram_strap_layer M5
+set sram_pad_buffer BUFx4f_ASAP7_75t_L
+
 # repair after the tree
 set cts_setup_margin 10
 set hold_margin 15
@@ -55,6 +59,9 @@ foreach vt {R L SL} {
   lappend fill_cells FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
 }
 
+# The router's M1 patches on cell pins widen M1 beside the cells' own V0
+# (V0.M1.AUX.3 in the kit's deck), so signal wires start on M2.
+set route_bottom_layer M2
 set route_top_layer M6
 set route_setup_margin 5
 
@@ -64,6 +71,10 @@ set eco_hold_margin 5
 # Global routing capacity held back by layer, for the detailed router's
 # access to pins and the straps' vias.
 set layer_adjustments {M2 0.2 M3 0.2 M4 0.2 M5 0.1 M6 0.1}
+
+# The kit and the level's settings come after these, so that a level can
+# change any of them.
+source [file join [file dirname [info script]] common.tcl]
 
 # Both corners in one session, for the tree and the repairs. Views and
 # latencies of a single corner come from sessions of their own.

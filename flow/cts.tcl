@@ -108,6 +108,42 @@ proc sram_arrival {insts} {
   return [expr {$sum / [llength $insts]}]
 }
 
+# The leaf and its pads stand on the via column of the nearest pair of
+# vertical straps that lands on full rows. Beside a macro the rows begin
+# past its halo, so the pair in the halo has no vias to the rails, and
+# clock buffers there drew their current along 5 um of rail (6.2 mV on VSS).
+proc supplied_location {x y} {
+  foreach strap $::grid_straps {
+    lassign $strap layer width spacing pitch offset
+    if {$layer eq $::sram_strap_layer} {
+      break
+    }
+  }
+  set row_box ""
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[dbu $y] >= [$box yMin] && [dbu $y] < [$box yMax] && [dbu $x] >= [$box xMin] - [dbu 10] && [dbu $x] <= [$box xMax] + [dbu 10]} {
+      set row_box $box
+      break
+    }
+  }
+  if {$row_box eq ""} {
+    error "no row under the SRAM clock leaf at ($x, $y)"
+  }
+  set low [expr {[microns [$row_box xMin]] + 1.0}]
+  set high [expr {[microns [$row_box xMax]] - 1.0}]
+  set best ""
+  for {set center [expr {$offset + $width + $spacing / 2.0}]} {$center < $high} {set center [expr {$center + $pitch}]} {
+    if {$center > $low && ($best eq "" || abs($center - $x) < abs($best - $x))} {
+      set best $center
+    }
+  }
+  if {$best eq ""} {
+    error "no strap pair over the row at ($x, $y)"
+  }
+  return [list $best $y]
+}
+
 set groups {}
 foreach inst $srams {
   lassign [[$inst findITerm $sram_clock_pin] getAvgXY] found x y
@@ -135,7 +171,7 @@ set leaf_master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 set index 0
 foreach group $groups {
   lassign $group members x y
-  set location [list [microns $x] [expr {[microns $y] - $sram_leaf_drop}]]
+  set location [supplied_location [microns $x] [expr {[microns $y] - $sram_leaf_drop}]]
   set tap ""
   foreach candidate $taps {
     lassign $candidate net arrival tap_x tap_y
@@ -163,7 +199,7 @@ foreach group $groups {
   set arrival [sram_arrival $members]
   set pads 0
   while {$arrival < $target - 10 && $pads < 8} {
-    insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins "[$leaf getName]/A"] -location $location \
+    insert_buffer -buffer_cell $sram_pad_buffer -load_pins [get_pins "[$leaf getName]/A"] -location $location \
       -buffer_name "sram_clock_pad_${index}_$pads" -net_name "sram_clock_pad_${index}_$pads"
     incr pads
     set arrival [sram_arrival $members]

@@ -56,8 +56,10 @@ set pin_layer_vertical M5
 
 # power grid
 
-# The same straps as the lane, as {layer width spacing pitch offset}: three
-# pairs cross each macro's M4 rails, and the M6 straps are the supply pins.
+# Straps as {layer width spacing pitch offset}. M5 keeps the 5.4 um pitch that
+# the lane started with, three pairs over each macro's M4 rails, since the
+# combine's rows beside its macros hold no large clock buffers and its drop
+# stayed at 0.29%. The M6 straps are the supply pins.
 set grid_pin_layer M6
 set grid_straps {
   {M5 0.12 0.072 5.4 0.3}

@@ -68,12 +68,15 @@ set place_density 0.55
 
 # power grid
 
-# Straps as {layer width spacing pitch offset}, every 5.4 um: three pairs cross
-# each macro's M4 rails, and the drop inside the lane stays well under its 0.5%
-# share. The M6 straps are the lane's supply pins, which the top joins from M7.
+# Straps as {layer width spacing pitch offset}. Rows beside a macro begin past
+# its halo and are fed from one side only, up to one M5 pitch from the first
+# via column; at 5.4 um the clock buffers there dropped 3.8 mV against the
+# lane's 0.5% share (3.5 mV), so M5 runs at 2.7 um, six pairs over each
+# macro's M4 rails. The M6 straps are the lane's supply pins, which the top
+# joins from M7.
 set grid_pin_layer M6
 set grid_straps {
-  {M5 0.12 0.072 5.4 0.3}
+  {M5 0.12 0.072 2.7 0.3}
   {M6 0.288 0.096 5.4 0.513}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
