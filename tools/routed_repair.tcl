@@ -4,4 +4,4 @@
 
 repair_routed_timing -setup_margin 0 -hold_margin $::eco_hold_margin \
   -extract_args [list -ext_model_file $::platform/rcx_patterns.rules] \
-  -route_args [list -top_routing_layer $::route_top_layer]
+  -route_args [list -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer]
