@@ -27,11 +27,11 @@ source [file join [file dirname [info script]] fre_combine.ports.sdc]
 # scan
 # scan_en is left live here, unlike in the functional mode, so that repair also
 # sees the shift paths and fixes their hold. The scan ports take the functional
-# mode's tenth of the cycle, since the shift mode holds them to their budgets.
+# mode's budget, since the shift mode holds them to theirs.
 set scan_arrival [at_mean_arrival clk_core]
-set_input_delay {*}$scan_arrival -max 89 [get_ports {scan_in scan_en}]
+set_input_delay {*}$scan_arrival -max 533 [get_ports {scan_in scan_en}]
 set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in scan_en}]
-set_output_delay {*}$scan_arrival -max 89 [get_ports scan_out]
+set_output_delay {*}$scan_arrival -max 533 [get_ports scan_out]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out]
 # scan_en settles between shift and capture with the clock at the 10 ns shift
 # period, which the shift mode times; the functional mode holds it at 0. Its

@@ -28,8 +28,10 @@ source [file join [file dirname [info script]] fre_combine.ports.sdc]
 # scan_en is a timed input here and not held at 1, because a constant 1 on the SE
 # pin of a clock gate stops the clock there in the timer and would leave every
 # gated register untimed. Capture paths are then timed at the shift period too.
+# The top keeps 40% of the shift period outside its pins and 20% for its own
+# scan wiring and the scan_en tree, so 60% lies outside the combine's ports.
 set scan_arrival [at_mean_arrival clk_shift]
-set_input_delay {*}$scan_arrival -max 4000 [get_ports {scan_in scan_en}]
+set_input_delay {*}$scan_arrival -max 6000 [get_ports {scan_in scan_en}]
 set_input_delay {*}$scan_arrival -min 0 [get_ports {scan_in scan_en}]
-set_output_delay {*}$scan_arrival -max 4000 [get_ports scan_out]
+set_output_delay {*}$scan_arrival -max 6000 [get_ports scan_out]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out]

@@ -25,10 +25,12 @@ set port_clock clk_core
 source [file join [file dirname [info script]] fre_lane.ports.sdc]
 
 # scan
-# The scan ports are not used in functional operation. They get a tenth of the
-# cycle outside, so that the chain ends stay timed without an exception.
+# The scan ports are not used in functional operation. The top gives its scan
+# pins a tenth of the cycle outside and wires them straight to the lane's, so
+# the lane's scan ports take the data ports' split and stay timed without an
+# exception.
 set scan_arrival [at_mean_arrival clk_core]
-set_input_delay {*}$scan_arrival -max 89 [get_ports scan_in]
+set_input_delay {*}$scan_arrival -max 533 [get_ports scan_in]
 set_input_delay {*}$scan_arrival -min 0 [get_ports scan_in]
-set_output_delay {*}$scan_arrival -max 89 [get_ports scan_out]
+set_output_delay {*}$scan_arrival -max 533 [get_ports scan_out]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out]

@@ -235,6 +235,12 @@ and a partition register is one cycle, of which the partition keeps 356 ps
 (40%) and gives 533 ps (60%) to the top, which has the longer wire. Inside the
 die the top's padding delivers the arrival that these budgets assume.
 
+The partitions' scan ports follow the top's scan pins, which are wired
+straight to them. In the functional mode they take the data ports' split. In
+the shift mode the top keeps 40% of the 10 ns period outside its pins and 20%
+for its own scan wiring and the ``scan_en`` tree, so 6 ns lies outside a
+partition's scan ports and 4 ns inside.
+
 Chip integration must deliver the clocks of the neighbouring blocks (the
 detector interface on the west, the frame writer on the east and the
 AXI4-Lite fabric on the north) to their registers that face these ports at

@@ -49,31 +49,32 @@ input_ns = [0.0, 0.533]
 name = "out_*"
 output_ns = [0.0, 0.533]
 
-# scan ports, 40% of the shift period each way, and a tenth of the core cycle in functional mode
+# Scan ports: the top keeps 40% of the shift period outside its pins and 20% for
+# its scan wiring, and in functional mode the data ports' split
 [[timing.port]]
 name = "scan_in"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["shift"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 6.0]
 
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.089]
+input_ns = [0.0, 0.533]
 
 [[timing.port]]
 name = "scan_out"
 modes = ["func"]
-output_ns = [0.0, 0.089]
+output_ns = [0.0, 0.533]
 
 # memories
 [[macro]]
