@@ -1,0 +1,155 @@
+Antwren-FRE flat timing
+=======================
+
+Sign-off times the top against the Liberty views of its partitions, and each
+partition alone against its port budgets. Neither run sees a path across a
+partition edge with both ends in place, nor the clock tree from the ``clk``
+pin down to a partition register. Flat timing links the routed netlists of
+the top, the lane and the combine into one design, reads the extracted
+parasitics of each of the four lane copies and of the combine at its own
+instance, and times the whole under the top's sign-off constraints. Each run
+loads one corner in one mode, because with several corners loaded a
+generated clock mixes their latencies.
+
+Running it
+----------
+
+The routed layouts are read as they are. The flow is never started.
+
+.. code-block:: text
+
+   make flat-timing                 every corner and mode, then PASS or FAIL for each
+   make flat-slow-func              one corner in one mode (slow, typical, fast; func, shift)
+   make flat-timing FLAT_LAYOUT_fre_top=/other/build/fre_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Use
+   * - ``FLAT_LAYOUT_fre_lane``, ``_fre_combine``, ``_fre_top``
+     - ``build/LEVEL``
+     - folder of a level's routed layout
+   * - ``FLAT_DEF_LEVEL``, ``FLAT_SPEF_LEVEL``
+     - ``6_final.def``, ``6_final.spef`` in that folder
+     - one file in place of the default
+   * - ``FLAT_CORNERS``, ``FLAT_MODES``
+     - ``slow typical fast``, ``func shift``
+     - the runs of ``flat-timing``
+
+The netlist of each level is written afresh from its DEF at every call, so
+that it always matches the SPEF beside it. ``FLAT_SPEF_fre_top=none`` times a
+placed top without its wires. Such a run writes every report but fails,
+because its figures are not those of the layout.
+
+What a run judges
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Judged in
+   * - every driver that has a load is annotated from a SPEF
+     - no driver left
+     - every run
+   * - setup and hold slack, flat
+     - 0
+     - every corner and mode
+   * - clock insertion delay of ``clk_core`` and ``clk_ctrl``, the latest
+       late arrival at any register or SRAM clock pin
+     - the specification's (:doc:`clocking`, section Latency and skew)
+     - slow, func
+   * - skew across the hierarchy (every register and SRAM clock pin of both
+       clocks) and inside each partition copy, on mid arrivals
+     - the specification's (:doc:`clocking`, section Latency and skew)
+     - slow and fast, func
+   * - port budgets of each partition copy, both sides of every port
+     - the partitions' port constraints
+     - every corner and mode
+
+The divider register makes ``clk_ctrl`` and taps the tree early on purpose.
+It is listed apart and left out of insertion and skew. A run also fails when
+an input is missing, when a SPEF names another design than the instance it is
+read for, when a netlist cell has neither a timing model nor a module (taps
+and fill excepted), or when a report line cannot be parsed.
+
+Port budgets in place
+---------------------
+
+A partition port carries one cycle between a top station and a partition
+register. The partition's constraints split it into a budget outside and one
+inside, both counted from the mean clock arrival at the partition's
+registers (:doc:`clocking`, section I/O timing reference). The scan ports
+take budgets of their own in each mode. In the
+flat run that mean is taken for each copy over its own registers, from the
+``clk`` pin. The edge of the copy is taken at its own cells next to the
+port, so the short wire between such a cell and the partition pin counts on
+the top's side. With ``M`` the copy's mean arrival, ``T`` the period, ``B``
+the outside budget and ``U`` the setup and ``H`` the hold uncertainty of the
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Input (at the copy's loads)
+     - Output (at the copy's driver)
+   * - setup outside
+     - ``M + B - arrival``
+     - ``required - (T + M - U - B)``
+   * - setup inside
+     - ``required - (M + B)``
+     - ``(T + M - U - B) - arrival``
+   * - hold outside
+     - ``early arrival - M``
+     - ``M + H - hold required``
+   * - hold inside
+     - ``M - hold required``
+     - ``early arrival - (M + H)``
+
+The two sides of each row add up to the flat slack through the port. A copy
+can therefore pass flat and still miss its budget on one side, where the
+other side has slack to spare.
+
+Reports
+-------
+
+Each run writes to ``build/flat/CORNER_MODE/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``summary.txt``
+     - inputs with their dates, slack by level, insertion, skew, the worst
+       port of each copy, and the result with every miss
+   * - ``slack_by_level.txt``
+     - worst setup and hold end and failing ends of the top and each copy
+   * - ``setup_paths.txt``, ``hold_paths.txt``
+     - the worst paths of each group, clock paths expanded
+   * - ``clock.txt``
+     - arrivals by clock, level and kind of sink, the earliest and latest
+       sinks and every SRAM clock pin
+   * - ``ports.txt``
+     - the four sides of every port of every copy
+   * - ``annotation.txt``
+     - the drivers without parasitics, as the timer lists them
+   * - ``flat_timing.log``
+     - the session's log
+
+Differences from sign-off
+-------------------------
+
+The SRAMs have only a typical view. The partitions' constraints derate them
+by 10%, and the top's constraints do not reach them, so the flat run sets the
+same derate itself.
+
+The top's port budgets take their reference from the register nearest the
+mean arrival of all registers of a clock. In the flat session those include
+the partitions' registers, where the top's sign-off counts only its own. The
+summary gives both means and the mean over the top's port registers, so the
+shift of the reference can be read off.
