@@ -273,8 +273,10 @@ output in every idle cycle, as the macro's output is not defined then, and
 the registers run writes with AW and W up to three control cycles apart.
 Both mutants are caught since.
 
-The survivors of the last run, each of which no test at the ports can
-reach, are listed as weaknesses of the bench:
+The same bench tests the lane and the combine in place, and their mutant
+groups pass too (sign-off runs of the routed partitions, runs/signoff/). The
+survivors of the last runs at the three levels, each of which we found no
+test at the ports to reach, are listed as weaknesses of the bench:
 
 .. list-table::
    :header-rows: 1
@@ -296,3 +298,24 @@ reach, are listed as weaknesses of the bench:
    * - TUSER ignored in the receiver's ``continue_beat``
      - the extra pixel that it sends on a cut tile lands in the dropped set,
        which the next tile's first repeat overwrites
+   * - lane: bit 7 of the constant part of the select in the transform's
+       ``row_sum`` inverted
+     - the select then points past the 128-bit word, whose value is
+       undefined, and synthesis of the mutant is free to keep the old one
+   * - lane: the corner turn's ``row_done`` inverted
+     - the norm register then follows the running OR in every cycle, which
+       holds its final value from the end of the row pass until the column
+       pass has read it
+   * - lane: the running check dropped from the schedule's ``begin_period``
+     - the top's sequencer raises ``seq_start`` only after a period or in its
+       last cycle, so a start never finds the lane in mid-period
+   * - combine: ``in1_valid`` stuck at 1 in the accumulator's clock enable
+     - it only keeps a clock gate open longer, as the four lanes' valids rise
+       together
+   * - combine: ``valid4`` stuck at 1 in the peak update
+     - outside valid cycles the write data and bin hold the last valid
+       values, so the OR takes the same magnitude again
+   * - combine: a write enable stuck at 1 in an accumulator bank's chip
+       enable
+     - the extra cycles are reads, and every reader samples the bank in the
+       cycle after its own request
