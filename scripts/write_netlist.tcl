@@ -19,4 +19,13 @@ if {[info exists ::env(ABSTRACTS)] && $::env(ABSTRACTS) ne ""} {
 }
 
 read_def $::env(DEF)
-write_verilog $::env(NETLIST)
+
+# Fill cells have no logic and no model, so they are left out.
+set fill {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match FILLER* $name] && $name ni $fill} {
+    lappend fill $name
+  }
+}
+write_verilog -remove_cells $fill $::env(NETLIST)
