@@ -1,4 +1,4 @@
-include = "signoff/fre_combine.limits.toml"
+include = ["signoff/fre_combine.limits.toml", "signoff/fre_combine.power.toml"]
 design = "designs/fre_combine.json"
 
 [files]

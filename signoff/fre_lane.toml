@@ -1,4 +1,4 @@
-include = "signoff/fre_lane.limits.toml"
+include = ["signoff/fre_lane.limits.toml", "signoff/fre_lane.power.toml"]
 design = "designs/fre_lane.json"
 
 [files]
