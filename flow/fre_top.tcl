@@ -21,7 +21,9 @@ set macro_channel 0
 # sites, the rows and the M2 to M5 tracks of the top and of the partition all
 # coincide, so one abstract of the lane serves every position. The lanes stand
 # in one column at a pitch of 136.08 um, which leaves 11.88 um channels; the
-# combine is 11.88 um east of the column, its centre 0.5 um off the column's.
+# combine is 11.88 um east of the column. Its west pins on M6 need its y on
+# the M6 track pitch of 0.064 um as well, so it sits on a multiple of 8.64 um,
+# its centre 3.8 um below the column's.
 set macro_rows {}
 set macro_columns {}
 set macro_places {
@@ -29,7 +31,7 @@ set macro_places {
   {^u_lane1$      13.824 146.88  R0}
   {^u_lane2$      13.824 282.96  R0}
   {^u_lane3$      13.824 419.04  R0}
-  {^u_combine$   325.728 159.84  R0}
+  {^u_combine$   325.728 155.52  R0}
 }
 
 # Pins by edge, on M6 west and east and on M7 north and south. The input stream
@@ -88,3 +90,55 @@ set repair_reachable_ends 1
 
 # first stages of the synchronizers
 set scan_not_last {\.stage1\$}
+
+# clock tree
+
+# The tree builder clocks the top's own registers. The partitions' clock pins
+# hang on a spine of our own down the lanes-combine channel at the clock
+# pin's x, with a rib driver at the channel end of each rib, half a channel
+# above its lane's clock pin, and the combine's driver in line with its pin.
+# The split points lie midway between the ribs they feed, so the four lanes
+# see the same wire and the same stages.
+# Sink clusters of the tree stay within this span, since a leaf net across a
+# channel junction detours round the partitions. One leaf whose registers
+# stood in two channels came 85 ps late at FF on the global routes.
+set clock_cluster_diameter 60
+
+# The control clock's divider, and the inputs of the clock mux behind it:
+# the functional one from the divider, and the test one, which carries the
+# port clock to the control registers while the chains shift.
+set control_divider_pin {u_clock_reset.divider$_DFF_P_/CLK}
+set control_functional_pin u_clock_reset.u_ctrl_clock_mux.u_select/A1
+set control_test_pin u_clock_reset.u_ctrl_clock_mux.u_select/B1
+
+set partition_clock_pin clk
+set spine_buffer BUFx16f_ASAP7_75t_SL
+set spine_root_drop 4.0
+set rib_rise 5.94
+
+# Each partition's clock pin must see the clock its latency ahead of the
+# top's mean register arrival. Pads go in front of a rib driver for the
+# coarse part, and the driver takes the size of these that comes closest.
+set spine_tolerance 3.0
+set rib_drivers {}
+foreach size {BUFx4f_ASAP7_75t BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t \
+                BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t} {
+  foreach vt {SL L R} {
+    lappend rib_drivers ${size}_$vt
+  }
+}
+
+# The divider's data loads go onto a small buffer of their own, and so do
+# chains of delay for the hold ends that repair leaves.
+set hold_chain_buffer BUFx2_ASAP7_75t_R
+
+# routing
+
+set route_top_layer M7
+
+# The channels carry the partitions' pins to the east column, and where the
+# channel above lane 2 meets the lanes-combine channel the horizontal layers
+# overflowed by one or two tracks on 55 gcell edges with the partitions'
+# adjustments. The detailed router had room to spare there, so the top holds
+# back less of M2, M4 and M6.
+set layer_adjustments {M2 0.1 M3 0.2 M4 0.1 M5 0.1 M6 0.0 M7 0.1}

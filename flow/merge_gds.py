@@ -1,10 +1,62 @@
 """GDS of a level: the routed DEF with the kit's cell layouts, cells kept as instances."""
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
+
+
+def content(cell):
+    """Shapes and instances of a cell, by GDS layer and cell name, for comparison across layouts."""
+    layout = cell.layout()
+    items = []
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        items += [(info.layer, info.datatype, str(shape)) for shape in cell.shapes(index).each()]
+    items += [("instance", layout.cell(inst.cell_index).name, str(inst.trans)) for inst in cell.each_inst()]
+    return sorted(items)
+
+
+def read_block(layout, top, path):
+    """Puts a hardened block's own GDS in place of its LEF cell. The kit's
+    cells come from the layout; a via cell of the block that has a namesake
+    here with other shapes is renamed after the block."""
+    block = db.Layout()
+    block.read(path)
+    roots = [cell for cell in block.top_cells() if layout.cell(cell.name) is not None]
+    if len(roots) != 1:
+        print(f"merge_gds: {path} has no single top cell that {top.name} instantiates")
+        return False
+    name = roots[0].name
+    for index in roots[0].called_cells():
+        cell = block.cell(index)
+        existing = layout.cell(cell.name)
+        if existing is None or existing.is_empty() or content(existing) == content(cell):
+            continue
+        if not (cell.name.startswith("VIA") or re.match(r"^via\d", cell.name, re.I)):
+            print(f"merge_gds: cell {cell.name} of {path} differs from the one of the same name here")
+            return False
+        cell.name = f"{cell.name}_{name}"
+
+    # The emptied LEF cell steps aside while the block's new cells come in,
+    # then takes over the content of the block's top cell.
+    with tempfile.TemporaryDirectory() as folder:
+        renamed = os.path.join(folder, os.path.basename(path))
+        block.write(renamed)
+        placeholder = layout.cell(name)
+        placeholder.name = name + "$lef"
+        options = db.LoadLayoutOptions()
+        options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(renamed, options)
+    cell = layout.cell(name)
+    placeholder.copy_shapes(cell)
+    placeholder.copy_instances(cell)
+    layout.delete_cell(cell.cell_index())
+    placeholder.name = name
+    return True
 
 
 def main():
@@ -14,6 +66,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file of the platform, with its layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells and macros")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells")
+    parser.add_argument("--blocks", nargs="*", default=[], help="GDS of hardened blocks, each with its own top cell")
     parser.add_argument("--allow-empty", default="", help="pattern of cells that have no layout (black boxes)")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
@@ -46,6 +99,9 @@ def main():
 
     for path in arguments.gds:
         layout.read(path)
+    for path in arguments.blocks:
+        if not read_block(layout, top, path):
+            return 1
 
     allowed = re.compile(arguments.allow_empty) if arguments.allow_empty else None
     empty = []

@@ -1,10 +1,14 @@
-include = "signoff/fre_top.limits.toml"
+include = ["signoff/fre_top.limits.toml", "signoff/fre_top.power.toml"]
 design = "designs/fre_top.json"
 
+# the build folder, for a run on a build of its own (-D build=FOLDER)
+[vars]
+build = "build"
+
 [files]
-synth = "build/fre_top/1_synth.v"
-odb = "build/fre_top/6_final.odb"
-gds = "build/fre_top/6_final.gds"
+synth = "$build/fre_top/1_synth.v"
+def = "$build/fre_top/6_final.def"
+gds = "$build/fre_top/6_final.gds"
 
 # modes
 [[mode]]
@@ -80,18 +84,18 @@ name = "scan_out"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
-# hardened partitions
+# hardened partitions, by their routed views
 [[macro]]
 name = "fre_lane"
-lef = "build/fre_lane/views/fre_lane.lef"
-gds = "build/fre_lane/6_final.gds"
-lib = { slow = "build/fre_lane/views/fre_lane_slow.lib", typical = "build/fre_lane/views/fre_lane_typical.lib", fast = "build/fre_lane/views/fre_lane_fast.lib" }
+lef = "$build/fre_lane/views/routed/fre_lane.lef"
+gds = "$build/fre_lane/6_final.gds"
+lib = { slow = "$build/fre_lane/views/routed/fre_lane_slow.lib", typical = "$build/fre_lane/views/routed/fre_lane_typical.lib", fast = "$build/fre_lane/views/routed/fre_lane_fast.lib" }
 
 [[macro]]
 name = "fre_combine"
-lef = "build/fre_combine/views/fre_combine.lef"
-gds = "build/fre_combine/6_final.gds"
-lib = { slow = "build/fre_combine/views/fre_combine_slow.lib", typical = "build/fre_combine/views/fre_combine_typical.lib", fast = "build/fre_combine/views/fre_combine_fast.lib" }
+lef = "$build/fre_combine/views/routed/fre_combine.lef"
+gds = "$build/fre_combine/6_final.gds"
+lib = { slow = "$build/fre_combine/views/routed/fre_combine_slow.lib", typical = "$build/fre_combine/views/routed/fre_combine_typical.lib", fast = "$build/fre_combine/views/routed/fre_combine_fast.lib" }
 
 # memories inside the partitions
 [[macro]]
@@ -123,9 +127,8 @@ stage = "layout"
 reason = "the chains are stitched after global placement, so the netlist's scan muxes are compared with scan_en low"
 
 # supply
-# The top is fed at points every 50 um along each M9 strap. They are written to
-# signoff/fre_top.power.toml by scripts/power_sources.py from the top's DEF, and
-# that file joins the include list once the top has its grid. Until then the
-# grid is fed over its supply pins, which can understate the drop.
+# The top is fed at points every 50 um along each M9 strap, which
+# scripts/power_sources.py writes to signoff/fre_top.power.toml from the
+# top's DEF.
 [power]
 mode = "func"

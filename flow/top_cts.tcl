@@ -1,0 +1,388 @@
+# Clock tree of the top: its registers by the tree builder, the partitions
+# on a spine of our own, repair at both corners
+
+source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
+
+load_corners
+
+# port buffers
+# Repair during placement can leave an input port wired straight to logic.
+# Such a port gets a buffer back at its pin, kept from later repairs.
+set clock_net [[[block] findBTerm $clock_port] getNet]
+foreach bterm [[block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || $net eq $clock_net || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set buffer [insert_buffer -buffer_cell $restored_port_buffer -net [$net getName] -location [list [microns $x] [microns $y]] \
+    -buffer_name port_buffer -net_name [$net getName]_buffered]
+  set_dont_touch $buffer
+  puts "port [$bterm getName]: buffer [get_full_name $buffer]"
+}
+
+# partition clock pins off the net
+# The tree builder would put the partitions on a macro tree of their own, so
+# they wait for the spine.
+set partitions [macros]
+foreach inst $partitions {
+  [$inst findITerm $partition_clock_pin] disconnect
+}
+
+# divider outputs
+# A register that divides the clock taps the tree early, so the data loads on
+# its way to the generated clock need hold delay, and repair puts none on a
+# net that also feeds the clock. Those loads go onto a buffer of their own.
+# The cells on the way take SLVT like the tree's buffers, since with RVT ones
+# the control registers came level at SS and 33 ps early at FF.
+foreach clock [all_clocks] {
+  if {![get_property $clock is_generated]} {
+    continue
+  }
+  foreach source [get_property $clock sources] {
+    set clock_path [lmap pin [get_fanin -to $source -flat] {get_full_name $pin}]
+    foreach name $clock_path {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set driver [[block] findInst [get_full_name [get_cells -of_objects $pin]]]
+      set net [[$driver findITerm [get_property $pin lib_pin_name]] getNet]
+      set loads {}
+      foreach load [$net getITerms] {
+        set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+        if {[$load isInputSignal] && [get_full_name [get_pins $load_name]] ni $clock_path} {
+          lappend loads [get_pins $load_name]
+        }
+      }
+      set master [[$driver getMaster] getName]
+      if {[regsub {_(R|L)$} $master _SL faster] && [[ord::get_db] findMaster $faster] ne "NULL"} {
+        replace_cell [$driver getName] $faster
+      }
+      if {[llength $loads]} {
+        lassign [$driver getLocation] x y
+        insert_buffer -buffer_cell $hold_chain_buffer -load_pins $loads -location [list [microns $x] [microns $y]] \
+          -buffer_name clock_path_data -net_name [$net getName]_data
+        puts "[$driver getName]: [llength $loads] data loads off the way to [get_name $clock]"
+      }
+    }
+  }
+}
+
+# register tree
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew \
+  -sink_clustering_max_diameter $clock_cluster_diameter
+report_cts -out_file $reports/cts_tree.txt
+
+set roots {}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend roots [$iterm getInst]
+  }
+}
+if {[llength $roots] != 1} {
+  error "the register tree has [llength $roots] roots on $clock_port"
+}
+set tree_root [lindex $roots 0]
+
+# spine
+proc place_buffer {name master x y} {
+  set inst [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc drive_net {inst name} {
+  set net [odb::dbNet_create [block] $name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Ribs sit half a channel above the lanes' clock pins, in lane order from
+# the south, and the combine's driver as far above its own pin.
+set lanes {}
+foreach inst $partitions {
+  lassign [[$inst findITerm $partition_clock_pin] getAvgXY] found x y
+  if {[[$inst getMaster] getName] eq "fre_lane"} {
+    lappend lanes [list $inst [microns $y]]
+  } else {
+    set combine $inst
+    set combine_pin [list [microns $x] [microns $y]]
+  }
+}
+set lanes [lsort -real -index 1 $lanes]
+if {[llength $lanes] != 4 || ![info exists combine]} {
+  error "the spine expects four lanes and the combine"
+}
+set rib_y [lmap lane $lanes {expr {[lindex $lane 1] + $rib_rise}}]
+set south_y [expr {([lindex $rib_y 0] + [lindex $rib_y 1]) / 2}]
+set north_y [expr {([lindex $rib_y 2] + [lindex $rib_y 3]) / 2}]
+set middle_y [expr {($south_y + $north_y) / 2}]
+
+set spine_root [place_buffer clock_spine_root $spine_buffer $clock_x [expr {$die_height - $spine_root_drop}]]
+[$spine_root findITerm A] connect $clock_net
+set root_net [drive_net $spine_root clock_spine_root]
+
+set middle [place_buffer clock_spine_middle $spine_buffer $clock_x $middle_y]
+[$middle findITerm A] connect $root_net
+set middle_net [drive_net $middle clock_spine_middle]
+
+set halves {}
+foreach half {south north} y [list $south_y $north_y] {
+  set inst [place_buffer clock_spine_$half $spine_buffer $clock_x $y]
+  [$inst findITerm A] connect $middle_net
+  lappend halves [drive_net $inst clock_spine_$half]
+}
+
+set drivers {}
+foreach lane $lanes y $rib_y half [list 0 0 1 1] {
+  set inst [lindex $lane 0]
+  set driver [place_buffer clock_rib_[$inst getName] $spine_buffer $clock_x $y]
+  [$driver findITerm A] connect [lindex $halves $half]
+  [$inst findITerm $partition_clock_pin] connect [drive_net $driver clock_rib_[$inst getName]]
+  dict set drivers $inst $driver
+}
+set driver [place_buffer clock_rib_[$combine getName] $spine_buffer $clock_x [expr {[lindex $combine_pin 1] + $rib_rise}]]
+[$driver findITerm A] connect $middle_net
+[$combine findITerm $partition_clock_pin] connect [drive_net $driver clock_rib_[$combine getName]]
+dict set drivers $combine $driver
+
+# balance at SS
+# The top's registers come to the latest partition pin plus its latency, by
+# pads at the tree's root. Each partition pin then comes to the top's mean
+# less its latency, by pads in front of its rib driver and the driver's size.
+# Placement estimates miss the detours round the partitions, which put the
+# registers some 50 ps later at SS, so the balance is struck on a trial
+# global route.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route
+estimate_parasitics -global_routing
+
+proc pad_in_front {pin name location} {
+  global_route -start_incremental
+  insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins $pin] -location $location \
+    -buffer_name $name -net_name $name
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+proc spine_target {inst top_mean} {
+  return [expr {$top_mean - [lindex [partition_latency [[$inst getMaster] getName] slow] 0]}]
+}
+
+set needed 0.0
+foreach inst $partitions {
+  set latency [lindex [partition_latency [[$inst getMaster] getName] slow] 0]
+  set needed [expr {max($needed, [partition_arrival $inst slow] + $latency)}]
+}
+set top_mean [mean_clock_arrival clk_core slow]
+puts [format "register tree: mean %.1f ps at SS, the partitions ask for %.1f ps" $top_mean $needed]
+
+set root_pads 0
+lassign [$tree_root getLocation] x y
+while {$top_mean < $needed - $spine_tolerance && $root_pads < 12} {
+  pad_in_front "[$tree_root getName]/A" clock_pad_$root_pads [list [microns $x] [microns $y]]
+  incr root_pads
+  set top_mean [mean_clock_arrival clk_core slow]
+  puts [format "clock pad %d: mean register arrival %.1f ps at SS" $root_pads $top_mean]
+}
+
+# control clock
+# The tree builder taps the divider early, but not by all of the way from
+# the divider to the control registers (some 350 ps at SS). The divider's
+# clock pin moves to the net of the ungated tree or of the pads at its root
+# that brings those registers level with the core registers, with pads in
+# front for the rest. The test input of the clock
+# mux, which carries the port clock to them while the chains shift, then
+# goes where it sees the clock with the functional input.
+proc tree_nets {} {
+  set found {}
+  set pending [list $::clock_net]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[$net getFirstOutput] ne "NULL"} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && ![string match clock_spine_* [$inst getName]]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc retap {pin target} {
+  set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
+  lassign [$inst getLocation] x y
+  set tap ""
+  foreach net [tree_nets] {
+    set driver [[$net getFirstOutput] getInst]
+    set arrival [lindex [clock_arrival "[$driver getName]/Y" slow] 0]
+    lassign [$driver getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$arrival < $target - 10 && $arrival > $target - 60 && ($tap eq "" || $distance < $best)} {
+      set tap $net
+      set best $distance
+    }
+  }
+  if {$tap eq ""} {
+    error "no net of the tree is early enough for $pin"
+  }
+  global_route -start_incremental
+  $iterm disconnect
+  $iterm connect $tap
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set pads 0
+  while {[lindex [clock_arrival $pin slow] 0] < $target - $::spine_tolerance && $pads < 6} {
+    pad_in_front $pin "clock_tap_pad_[$inst getName]_$pads" [list [microns $x] [microns $y]]
+    incr pads
+  }
+  puts [format "%s: tap %s, %d pads, clock at %.1f ps for %.1f ps" $pin [$tap getName] $pads \
+    [lindex [clock_arrival $pin slow] 0] $target]
+}
+
+set core_mean [mean_clock_arrival clk_core slow]
+set control_mean [mean_clock_arrival clk_ctrl slow]
+set divider_clock [lindex [clock_arrival $control_divider_pin slow] 0]
+puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" $control_mean $core_mean]
+if {abs($control_mean - $core_mean) > $spine_tolerance} {
+  retap $control_divider_pin [expr {$divider_clock - ($control_mean - $core_mean)}]
+}
+retap $control_test_pin [lindex [clock_arrival $control_functional_pin slow] 0]
+set top_mean [mean_clock_arrival clk_core slow]
+puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" [mean_clock_arrival clk_ctrl slow] $top_mean]
+
+proc trim_driver {inst driver} {
+  set target [spine_target $inst $::top_mean]
+  lassign [$driver getLocation] x y
+  set pads 0
+  while {1} {
+    set best ""
+    set latest 0.0
+    foreach master $::rib_drivers {
+      replace_cell [$driver getName] $master
+      set arrival [partition_arrival $inst slow]
+      set latest [expr {max($latest, $arrival)}]
+      if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
+        set best $master
+        set best_arrival $arrival
+      }
+    }
+    replace_cell [$driver getName] $best
+    if {$latest >= $target - $::spine_tolerance || $pads >= 8} {
+      break
+    }
+    pad_in_front "[$driver getName]/A" "[$driver getName]_pad$pads" [list [microns $x] [microns $y]]
+    incr pads
+  }
+  return [list $pads $best $best_arrival $target]
+}
+
+# A driver's size moves its neighbours on the same spine net a little, so
+# the drivers are trimmed twice.
+foreach pass {1 2} {
+  dict for {inst driver} $drivers {
+    lassign [trim_driver $inst $driver] pads master arrival target
+    puts [format "pass %d, %s: %d pads, %s, clock pin at %.1f ps for %.1f ps" $pass [$inst getName] $pads $master $arrival $target]
+  }
+}
+
+foreach inst [[block] getInsts] {
+  if {[string match clock_spine_* [$inst getName]] || [string match clock_rib_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+global_route -start_incremental
+global_connect
+detailed_placement
+global_route -end_incremental
+
+# constraints against the built tree
+estimate_parasitics -global_routing
+read_built_constraints
+estimate_parasitics -global_routing
+report_top_clock $reports/cts_clock_before_repair.txt {slow fast}
+report_slack $reports/cts_slack_before_repair.txt "after tree"
+
+# repair at both corners
+# Repair goes on the trial routes too: on placement estimates it padded
+# thousands of hold ends that the routes' skew does not make, on top of those
+# that global routing then had to pad.
+source $::env(REPAIR_SETTINGS)
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# ends that hold repair leaves
+# Repair gives up on an end that needs more delay than it adds in one round,
+# such as the divider's successor on its scan chain, which needs some 250 ps
+# at SS. Small buffers go in front of such a pin until it meets.
+set chained 0
+foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
+  set name [get_full_name [get_property $path endpoint]]
+  set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+  lassign [$inst getLocation] x y
+  set count 0
+  while {[get_property [get_pins $name] slack_min] < $hold_margin && [get_property [get_pins $name] slack_max] > $cts_setup_margin
+         && $count < 32} {
+    insert_buffer -buffer_cell $hold_chain_buffer -load_pins [get_pins $name] -location [list [microns $x] [microns $y]] \
+      -buffer_name hold_chain -net_name hold_chain
+    estimate_parasitics -placement
+    incr count
+  }
+  incr chained $count
+  puts [format "hold chain of %d buffers at %s, hold slack %.1f ps" $count $name [get_property [get_pins $name] slack_min]]
+}
+detailed_placement
+global_route -end_incremental
+check_placement
+
+# reports
+# The control clock's arrivals at FF are the slow corner's up to the divider
+# in a session with both corners; the routed report times each corner alone.
+estimate_parasitics -global_routing
+report_top_clock $reports/cts_clock.txt {slow fast}
+report_slack $reports/cts_slack.txt "after repair"
+foreach corner {slow fast} {
+  report_checks -path_delay max -scene $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew cap fanout} > $reports/cts_paths_$corner.txt
+  report_checks -path_delay min -scene $corner -group_path_count 10 -format full_clock_expanded \
+    > $reports/cts_hold_$corner.txt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_drv.txt
+report_design_area > $reports/cts_area.txt
+report_cell_usage > $reports/cts_cells.txt
+report_utilization $reports/cts_utilization.txt
+report_vt_mix $reports/cts_vt.txt
+
+set hold_area 0.0
+foreach inst [hold_buffers] {
+  set master [$inst getMaster]
+  set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set out [open $reports/cts_summary.txt w]
+puts $out [format "%s after the tree: %d clock pads at the root, %d partitions on the spine, %d hold buffers of %.1f um2, %d in chains" \
+  $level $root_pads [llength $partitions] [llength [hold_buffers]] $hold_area $chained]
+close $out
+
+save_checkpoint

@@ -1,0 +1,74 @@
+# Layout of the top after placement: its own clock tree stage, the shared
+# routing stages, and a GDS that holds the partitions' layouts
+
+include tools/top_backend.mk
+
+TOP_DIR = $(BUILD)/fre_top
+
+# The stages after placement time the partitions by their routed views, one
+# a corner, and rerun whenever a partition is built again.
+top_views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_$(1).lib)
+TOP_ROUTED_LEFS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
+TOP_BACKEND_SETTINGS = flow/backend.tcl flow/common.tcl flow/fre_top.tcl $(call level_sdc,fre_top) \
+  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) $(call top_views,slow) $(call top_views,fast)
+
+TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 6_final
+$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call top_views,slow)
+$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast = $(call corner_libs,FF) $(MACRO_LIBS) $(call top_views,fast)
+
+# The spine balances each partition against the latency of its registers,
+# which the routed views report beside them.
+TOP_PORT_LATENCY = $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/reports/clock_port_latency_$(corner).txt))
+$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private export CLOCK_PORT_LATENCY = $(TOP_PORT_LATENCY)
+
+# clock tree: the top's registers, then the spine to the partitions
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_corners,flow/top_cts.tcl,$<),4_cts)
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_corners,flow/global_route.tcl,$<),5_1_grt)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/route.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_corners,flow/route.tcl,$<),5_route)
+
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_corners,flow/eco.tcl,$<),5_3_eco)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb flow/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_corners,flow/finish.tcl,$<),6_final)
+
+# Clock arrivals and slack of the routed top in each mode, one corner a
+# session, since a session with both corners gives the control clock the slow
+# latency up to its divider.
+define top_clock_rule
+$(TOP_DIR)/clock/$(1)_$(2).txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/top_arrivals.tcl flow/top_clock.tcl \
+  $(TOP_BACKEND_SETTINGS) $(call top_views,$(2)) FORCE
+	$$(call run_stage,$$(call layout_top_corner,flow/top_arrivals.tcl,$(TOP_DIR)/6_final.odb,$(2),$$(LIB_FILES_$(2)) $$(call top_views,$(2)),$(CONSTRAINTS)/fre_top.$(1).sdc),$(1)_$(2))
+
+$(TOP_DIR)/clock/$(1)_$(2).txt: private export CLOCK_PORT_LATENCY = $(TOP_PORT_LATENCY)
+endef
+$(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call top_clock_rule,$(mode),$(corner)))))
+
+# GDS: the routed DEF with the kit's cells and the partitions' own GDS
+TOP_BLOCK_GDS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_BLOCK_GDS) flow/merge_gds.py FORCE
+	$(call run_stage,$(call merge_gds,$<,fre_top) --blocks $(TOP_BLOCK_GDS),6_gds)
+
+# routed picture for the documents, at 0.5 um a pixel
+TOP_PICTURE_RESOLUTION ?= 0.5
+$(DOC_IMAGES)/fre_top_routed.png: $(TOP_DIR)/6_final.def flow/routed_picture.tcl $(BLOCK_LEFS_fre_top)
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@echo "$@: picture"
+	@env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(TOP_PICTURE_RESOLUTION) BLOCK_LEFS="$(BLOCK_LEFS_fre_top)" \
+	  $(OPENROAD) -no_splash -exit flow/routed_picture.tcl > $(TOP_DIR)/logs/doc_picture_routed.log 2>&1 && [ -f $@ ] || \
+	  { tail -n 20 $(TOP_DIR)/logs/doc_picture_routed.log; exit 1; }
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-clock top-routed-picture
+top-cts: $(TOP_DIR)/4_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+top-clock: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(TOP_DIR)/clock/$(mode)_$(corner).txt))
+top-routed-picture: $(DOC_IMAGES)/fre_top_routed.png
