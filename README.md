@@ -18,34 +18,37 @@ verification, integration notes and the design review.
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and passes
-the testbench; the lane and the combine are placed within the setup target
-and the top is placed with them as abstracts. Clock trees, routing, GDS and
-the sign-off runs of the layout are the next work. Figures below come from
-commit e23bcd9 and the runs named (runs/), the testbench, mutant and coverage
-rows from commit c539de7 onwards.
+The design is **not signed off**. The lane and the combine are routed to GDS
+and each passes its whole sign-off run (`SIGNOFF PASS`, 27 checks, commit
+d709648, console output in `runs/signoff/`, figures in `runs/signoff.csv`,
+run 009). The top has its clock spine, routing stages and merged GDS, and
+routed clean once on older partitions, but on the current ones it has 1,264
+router violations, so it has had no whole sign-off run yet. Open items are
+in `signoff/pending`. RTL freeze is not declared, since the top's sign-off
+may still call for RTL changes. Figures below come from the runs named; the
+testbench, mutant and coverage rows from the partitions' whole runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 16,384 cycles a tile | 16,384 (`FIGURE tile_cycles`) | testbench workload run |
-| Testbench | every run passes | 12 of 12 runs pass | `signoff --only lock,design,bench`, fre_top |
-| Mutants | 26 of 30, and 14 of 20 in control logic | top 26 and 18, lane and combine pass | `signoff --only mutants` on each level |
-| Coverage | 90% of lines and branches | passes on every level | `signoff --only coverage` on each level |
-| Placed setup slack at SS, ideal clocks | no worse than -44 ps | lane +17.5 ps, combine +57.1 ps, top +31.4 ps (functional mode) | runs 002, 003, 005 |
-| Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 19,840, 16,670, 10,962 synthesized at TW_BITS 14 | runs 001, 005 |
-| SLVT share | at most 28% of cells | lane 12.4%, combine 16.1%, top 5.5% (placed) | runs 002, 003, 005 |
-| Utilization | lane 52%, combine 54% | 50.7%, 52.6% placed, before the clock tree | runs 002, 003 |
+| Testbench | every run passes | 12 of 12 runs pass | sign-off bench group, every level |
+| Mutants | 85% of 30, 70% of 20 in control logic | passes on every level; survivors listed in doc/verification.rst | sign-off mutants group |
+| Coverage | 90% of lines and branches | passes on every level | sign-off coverage group |
+| Routed setup and hold, every mode and corner | not negative | lane +7.7 / +12.9 ps, combine +23.1 / +14.2 ps; top open | run 009 |
+| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.31%, combine 0.32% (fed where the top's M7 crosses their M6); top open | run 009 |
+| Power on the workload | | lane 63.0 mW, combine 29.5 mW | run 009 |
+| DRC, LVS, routing | clean | lane and combine clean; top open | run 009 |
+| Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 23,980 and 19,534 routed; top 10,962 synthesized | runs 001, 009 |
+| SLVT share | at most 28% of cells | lane 14.4%, combine 11.9% (routed) | own script, run 009 |
+| Hold buffers | under 10% of cell area | lane 4.6%, combine 4.1% | own script, run 009 |
+| Utilization | lane 52%, combine 54% | 51.1%, 53.4% routed | own script, run 009 |
+| Partition clock | one latency, 80 ps skew | lane 277 ps, 40.5 ps; combine 282 ps, 26.5 ps (SS, SRAM pins included) | run 009 |
+| Insertion delay, flat | 595 ps, 714 ps control (SS) | 542 ps and 575 ps on the first routed top | flat timing, run 008 |
+| Skew across levels, flat | 100 ps | 88.8 ps (SS), 84.1 ps (FF) on the first routed top | flat timing, run 008 |
+| Lane port budgets in four positions | 533 ps outside, 356 ps inside | lane 0 and lane 1 short by up to 15.3 ps outside (listed) | flat timing, run 008 |
 | Die aspect, channels | at most 2:1, at most 12 um | 420.4 x 560.5 um (1.33:1), 11.88 um | run 005 |
-| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375 | own scan check |
+| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375; routed lane and combine shift through | own scan check |
 | Fixed latencies | 4 and 5 cycles | 4 (beat 0) and 3 (beat 1) to the lane, 4 lane to adder | RTL assertion, top unit bench |
-| Insertion delay | 595 ps, 714 ps control | open: no clock tree yet | |
-| Skew | 100 ps across levels, 80 ps in a partition | open | |
-| Hold buffers | under 10% of cell area | open | |
-| Static IR drop | 0.5% a partition, 1.5% the top | open | |
-| Timing with parasitics, both levels | every mode and corner | open | |
-
-Open items are listed in `signoff/pending` once the first whole sign-off run
-has named them.
 
 ## Building and testing
 
@@ -66,7 +69,10 @@ RTL, the early sign-off of every level, and the floorplan check, and ends in
 a line `ci: N passed, N failed`.
 
 Other targets: `make place` (all levels through placement), `make
-lane-place`, `make combine-place`, `make top-place`, `make checks` (the
-four-state reset check, scan shift and target scripts), and
+lane-gds`, `make combine-gds`, `make top-gds` (each level to GDS), `make
+flat-timing` (the top with its partitions in place, every corner and mode),
+`make signoff` (every level from its sources to GDS, the whole sign-off run
+of each and the own scripts), `make checks` (the four-state reset check,
+scan shift and target scripts), and
 `python3 model/fre_model.py cases` to regenerate the test cases after a
 change of TW_BITS.
