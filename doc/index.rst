@@ -12,6 +12,7 @@ combine partition and the top that joins them.
    interface
    floorplan
    clocking
+   timing_flat
    verification
    integration
    design_review

@@ -16,3 +16,7 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-23,fre_top,uncommitted,placement,-259.3,-637.0,30.6,0.0995,0,2807.5,15778,reachable ends closed; only scan_en into four partitions misses; functional mode +75.0 (run 005)
 2026-12-23,fre_top,uncommitted,placement,-29.8,-29.8,30.6,,0,,,partitions rebuilt with scan_en at 533 ps outside in copies of their constraints (lane -6.9 and combine -9.9 then) (run 006)
 2026-12-23,fre_top,uncommitted,placement,-253.8,-577.1,30.4,0.0987,0,2828.9,16026,newer top RTL; high effort in the placement stage; only scan_en misses; functional mode +31.4 (run 005)
+2026-12-23,fre_lane,d709648,signoff,7.7,0.0,12.9,,0,3447.6,23980,routed; SIGNOFF PASS; drop 0.31% (run 009)
+2026-12-23,fre_combine,d709648,signoff,23.1,0.0,14.2,,0,2978.8,19534,routed; SIGNOFF PASS; drop 0.32% (run 009)
+2026-12-23,fre_top,uncommitted,route,31.4,0.0,14.5,,0,,,first route on the partitions of d824a4a; flow extraction (run 008)
+2026-12-23,fre_top,dc7107a,route,,,,123 edges,1264,,,second route on the partitions of 41c3c25; ECO extraction stops (run 008)
