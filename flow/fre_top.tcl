@@ -71,8 +71,10 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # global placement
 
 # The top's own cells take about 4% of the free rows; the density keeps them
-# near the partition pins that they serve.
-set place_density 0.55
+# near the partition pins that they serve. At 0.55 the cells at the east end
+# of the channel above lane 2 left the router 1,264 violations there, so
+# they are spread a little wider.
+set place_density 0.45
 
 # placement
 

@@ -161,14 +161,15 @@ dict set drivers $combine $driver
 # less its latency, by pads in front of its rib driver and the driver's size.
 # Placement estimates miss the detours round the partitions, which put the
 # registers some 50 ps later at SS, so the balance is struck on a trial
-# global route.
+# global route. It may overflow, since only its wires' delay counts here and
+# the global route stage routes afresh.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route
+global_route -allow_congestion
 estimate_parasitics -global_routing
 
 proc pad_in_front {pin name location} {
@@ -220,7 +221,7 @@ proc tree_nets {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-          && ![string match clock_spine_* [$inst getName]]} {
+          && ![regexp {^clock_(spine|tap_pad)_} [$inst getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -268,6 +269,9 @@ if {abs($control_mean - $core_mean) > $spine_tolerance} {
   retap $control_divider_pin [expr {$divider_clock - ($control_mean - $core_mean)}]
 }
 retap $control_test_pin [lindex [clock_arrival $control_functional_pin slow] 0]
+puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" [mean_clock_arrival clk_ctrl slow] \
+  [mean_clock_arrival clk_core slow]]
+
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" [mean_clock_arrival clk_ctrl slow] $top_mean]
 
@@ -311,24 +315,18 @@ foreach inst [[block] getInsts] {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-global_route -start_incremental
 global_connect
 detailed_placement
-global_route -end_incremental
+estimate_parasitics -placement
 
 # constraints against the built tree
-estimate_parasitics -global_routing
 read_built_constraints
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_top_clock $reports/cts_clock_before_repair.txt {slow fast}
 report_slack $reports/cts_slack_before_repair.txt "after tree"
 
 # repair at both corners
-# Repair goes on the trial routes too: on placement estimates it padded
-# thousands of hold ends that the routes' skew does not make, on top of those
-# that global routing then had to pad.
 source $::env(REPAIR_SETTINGS)
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -337,6 +335,7 @@ repair_timing -hold -hold_margin $hold_margin
 # Repair gives up on an end that needs more delay than it adds in one round,
 # such as the divider's successor on its scan chain, which needs some 250 ps
 # at SS. Small buffers go in front of such a pin until it meets.
+estimate_parasitics -placement
 set chained 0
 foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 0] {
   set name [get_full_name [get_property $path endpoint]]
@@ -354,13 +353,12 @@ foreach path [find_timing_paths -path_delay min -group_path_count 20 -slack_max 
   puts [format "hold chain of %d buffers at %s, hold slack %.1f ps" $count $name [get_property [get_pins $name] slack_min]]
 }
 detailed_placement
-global_route -end_incremental
 check_placement
 
 # reports
 # The control clock's arrivals at FF are the slow corner's up to the divider
 # in a session with both corners; the routed report times each corner alone.
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 report_top_clock $reports/cts_clock.txt {slow fast}
 report_slack $reports/cts_slack.txt "after repair"
 foreach corner {slow fast} {

@@ -67,12 +67,60 @@ the top's own scan budgets. Those were derived from the top's at d709648.
 The flat paths through all of these ports have slack, so these are misses of
 the budget split, which stay listed in ``signoff/pending``.
 
-Second route
-------------
+Second and third routes
+-----------------------
 
 On the partitions of 41c3c25 (derived scan budgets, feed points, pin windows
-in the abstracts) the same flow reads 123 gcell edges over capacity at
-global route and 1,264 router violations after detailed routing, and
-extraction then stops in the ECO stage (RCX-0577). The cause has not been
-found yet, so the top has no final layout and no whole sign-off run, and
-flat timing has not been run again.
+in the abstracts) the same flow read 123 gcell edges over capacity at global
+route and 1,264 router violations after detailed routing, bunched at the
+east end of the channel above lane 2, and extraction then stopped in the ECO
+stage (RCX-0577). With the top's placement density at 0.45 in place of 0.55,
+and the clock stage's trial route allowed to overflow, the top routes with
+no router violation (66 gcell edges over capacity at global route):
+
+.. code-block:: text
+
+   fre_top routed at slow: setup WNS 22.4 ps, TNS 0.0 ps, hold WNS 21.4 ps, mean register arrival 499.7 ps
+   fre_top routed at fast: setup WNS 194.8 ps, TNS 0.0 ps, hold WNS 10.6 ps, mean register arrival 332.7 ps
+   fre_top routed: 0 router violations after fill, 12728 hold buffers
+
+Flat timing on that top (make flat-timing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS func
+     - SS shift
+     - FF func
+     - FF shift
+   * - setup WNS
+     - -10.3 ps (lanes, 9 ends each), combine -2.0 ps
+     - +742.4 ps
+     - +182.3 ps
+     - +814.5 ps
+   * - hold WNS
+     - +21.4 ps
+     - +26.5 ps
+     - -7.7 ps (top, 53 ends)
+     - -7.5 ps (top, 54 ends)
+   * - clk_core insertion, latest (limit 595 ps at SS)
+     - 585.5 ps
+     -
+     - 407.8 ps
+     -
+   * - clk_ctrl insertion (limit 714 ps at SS)
+     - 589.8 ps
+     -
+     - 380.1 ps
+     -
+   * - skew across the hierarchy (limit 100 ps)
+     - 74.5 ps
+     -
+     - 86.7 ps
+     -
+
+The lanes' internal paths meet alone (+7.7 ps at sign-off) and miss by
+10.3 ps in place, so the partition needs more margin than it was built with.
+The hold misses are at the top's own ends. Both are listed in
+``signoff/pending``. The top has had no whole sign-off run yet.
