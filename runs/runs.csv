@@ -20,3 +20,4 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-23,fre_combine,d709648,signoff,23.1,0.0,14.2,,0,2978.8,19534,routed; SIGNOFF PASS; drop 0.32% (run 009)
 2026-12-23,fre_top,uncommitted,route,31.4,0.0,14.5,,0,,,first route on the partitions of d824a4a; flow extraction (run 008)
 2026-12-23,fre_top,dc7107a,route,,,,123 edges,1264,,,second route on the partitions of 41c3c25; ECO extraction stops (run 008)
+2026-12-23,fre_top,0a27640,route,22.4,0.0,10.6,66 edges,0,,,density 0.45; routes clean; flat SS setup -10.3 ps in lanes, FF hold -7.7 ps (run 008)
