@@ -56,8 +56,9 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(TOP_BLOCK_GDS) flow/merge_gds.p
 	$(call run_stage,$(call merge_gds,$<,fre_top) --blocks $(TOP_BLOCK_GDS),6_gds)
 
 # routed picture for the documents, at 0.5 um a pixel
+TOP_PICTURE ?= doc/images/fre_top_routed.png
 TOP_PICTURE_RESOLUTION ?= 0.5
-$(DOC_IMAGES)/fre_top_routed.png: $(TOP_DIR)/6_final.def flow/routed_picture.tcl $(BLOCK_LEFS_fre_top)
+$(TOP_PICTURE): $(TOP_DIR)/6_final.def flow/routed_picture.tcl $(BLOCK_LEFS_fre_top)
 	@mkdir -p $(@D) $(TOP_DIR)/logs
 	@echo "$@: picture"
 	@env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(TOP_PICTURE_RESOLUTION) BLOCK_LEFS="$(BLOCK_LEFS_fre_top)" \
@@ -71,4 +72,4 @@ top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 top-clock: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(TOP_DIR)/clock/$(mode)_$(corner).txt))
-top-routed-picture: $(DOC_IMAGES)/fre_top_routed.png
+top-routed-picture: $(TOP_PICTURE)
