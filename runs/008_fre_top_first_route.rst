@@ -124,3 +124,20 @@ The lanes' internal paths meet alone (+7.7 ps at sign-off) and miss by
 10.3 ps in place, so the partition needs more margin than it was built with.
 The hold misses are at the top's own ends. Both are listed in
 ``signoff/pending``. The top has had no whole sign-off run yet.
+
+Partial sign-off
+----------------
+
+A first partial sign-off run of the clean top failed setup by 136 ps into
+``u_lane1/wt_data`` and hold by 94 ps out of the lanes at FF, with
+parasitics missing on nine nets: the spine's nets had the names of their
+buffers, and sign-off left out their wiring, so the partition clock pins
+looked some 150 ps early. With the nets named ``clknet_spine_*`` and
+``clknet_rib_*`` (the clock stage as committed in 0a27640), a run of
+``--only slack,electrical,clocks,corners,parasitics,placement,macros,grid,routing``
+on a build of the same flow passed all nine groups (SIGNOFF PARTIAL, 29
+minutes): worst setup +9.4 ps, worst hold +2.5 ps, clock latency 517 ps.
+The static drop, power, DRC, LVS and the function groups of the top were
+not run. The top has 12,728 hold buffers, about a quarter of its own cell
+area, against the 10% target, and 66 gcell edges over capacity at global
+route; both stay open.
