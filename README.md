@@ -22,8 +22,9 @@ The design is **not signed off**. The lane and the combine are routed to GDS
 and each passes its whole sign-off run (`SIGNOFF PASS`, 27 checks, commit
 d709648, console output in `runs/signoff/`, figures in `runs/signoff.csv`,
 run 009). The top has its clock spine, routing stages and merged GDS, and
-routes with no router violation (commit 0a27640, run 008), but it has had no
-whole sign-off run yet, and flat timing across the levels still misses
+routes with no router violation (commit 0a27640, run 008); a partial sign-off
+run of nine timing and layout groups passed on it, but it has had no whole
+sign-off run yet, its hold buffers take a quarter of its cell area, and flat timing across the levels still misses
 (setup -10.3 ps inside the lanes at SS, hold -7.7 ps at FF). Open items are
 in `signoff/pending`. RTL freeze is not declared, since the top's sign-off
 may still call for RTL changes. Figures below come from the runs named; the
