@@ -99,6 +99,8 @@ proc place_buffer {name master x y} {
   return $inst
 }
 
+# A net must not share its name with an instance: sign-off's timing then
+# leaves its parasitics out, and the spine came 150 ps early there.
 proc drive_net {inst name} {
   set net [odb::dbNet_create [block] $name]
   $net setSigType CLOCK
@@ -129,17 +131,17 @@ set middle_y [expr {($south_y + $north_y) / 2}]
 
 set spine_root [place_buffer clock_spine_root $spine_buffer $clock_x [expr {$die_height - $spine_root_drop}]]
 [$spine_root findITerm A] connect $clock_net
-set root_net [drive_net $spine_root clock_spine_root]
+set root_net [drive_net $spine_root clknet_spine_root]
 
 set middle [place_buffer clock_spine_middle $spine_buffer $clock_x $middle_y]
 [$middle findITerm A] connect $root_net
-set middle_net [drive_net $middle clock_spine_middle]
+set middle_net [drive_net $middle clknet_spine_middle]
 
 set halves {}
 foreach half {south north} y [list $south_y $north_y] {
   set inst [place_buffer clock_spine_$half $spine_buffer $clock_x $y]
   [$inst findITerm A] connect $middle_net
-  lappend halves [drive_net $inst clock_spine_$half]
+  lappend halves [drive_net $inst clknet_spine_$half]
 }
 
 set drivers {}
@@ -147,12 +149,12 @@ foreach lane $lanes y $rib_y half [list 0 0 1 1] {
   set inst [lindex $lane 0]
   set driver [place_buffer clock_rib_[$inst getName] $spine_buffer $clock_x $y]
   [$driver findITerm A] connect [lindex $halves $half]
-  [$inst findITerm $partition_clock_pin] connect [drive_net $driver clock_rib_[$inst getName]]
+  [$inst findITerm $partition_clock_pin] connect [drive_net $driver clknet_rib_[$inst getName]]
   dict set drivers $inst $driver
 }
 set driver [place_buffer clock_rib_[$combine getName] $spine_buffer $clock_x [expr {[lindex $combine_pin 1] + $rib_rise}]]
 [$driver findITerm A] connect $middle_net
-[$combine findITerm $partition_clock_pin] connect [drive_net $driver clock_rib_[$combine getName]]
+[$combine findITerm $partition_clock_pin] connect [drive_net $driver clknet_rib_[$combine getName]]
 dict set drivers $combine $driver
 
 # balance at SS
