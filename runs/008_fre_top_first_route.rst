@@ -120,7 +120,8 @@ Flat timing on that top (make flat-timing):
      - 86.7 ps
      -
 
-The lanes' internal paths meet alone (+7.7 ps at sign-off) and miss by
+Flat timing read again on the top of fe662b1, with the spine nets renamed,
+gave the same figures. The lanes' internal paths meet alone (+7.7 ps at sign-off) and miss by
 10.3 ps in place, so the partition needs more margin than it was built with.
 The hold misses are at the top's own ends. Both are listed in
 ``signoff/pending``. The top has had no whole sign-off run yet.
@@ -133,7 +134,7 @@ A first partial sign-off run of the clean top failed setup by 136 ps into
 parasitics missing on nine nets: the spine's nets had the names of their
 buffers, and sign-off left out their wiring, so the partition clock pins
 looked some 150 ps early. With the nets named ``clknet_spine_*`` and
-``clknet_rib_*`` (the clock stage as committed in 0a27640), a run of
+``clknet_rib_*`` (commit fe662b1), a run of
 ``--only slack,electrical,clocks,corners,parasitics,placement,macros,grid,routing``
 on a build of the same flow passed all nine groups (SIGNOFF PARTIAL, 29
 minutes): worst setup +9.4 ps, worst hold +2.5 ps, clock latency 517 ps.
