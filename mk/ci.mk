@@ -2,7 +2,7 @@
 
 CI_DIR := $(BUILD)/ci
 SIGNOFF ?= signoff
-CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants
+CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants,coverage
 
 CI_STEPS := \
   lane-quick combine-quick top-quick \

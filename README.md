@@ -65,7 +65,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the quick sign-off groups of every level (lock, design, testbench,
-mutants),
+mutants, coverage),
 the lane's flow through placement, the equivalence of that netlist with the
 RTL, the early sign-off of every level, and the floorplan check, and ends in
 a line `ci: N passed, N failed`.
