@@ -119,6 +119,12 @@ from = ["core_rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "while the chains shift, the synchroniser flops are chain members behind scan muxes and the resets are held inactive"
 
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the registers are 32-bit words on a byte address, and the interface specification ignores address bits 1:0"
+
 # scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
