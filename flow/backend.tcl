@@ -100,6 +100,24 @@ proc read_built_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# Setup repair in the functional mode. The flow's constraints leave scan_en
+# free so that hold repair sees the shift paths; with scan_en free the
+# lane's worst functional path (FFT stage 1 twiddle, 14 fanout) read
+# +10.3 ps, and with scan_en held at 0, as the func mode holds it, -10.3 ps
+# on the same parasitics: the cells' state-dependent arcs differ. Setup is
+# therefore repaired with scan_en held at 0, and the hold repair that
+# follows sees it free again.
+proc repair_functional_setup {margin} {
+  set held [get_ports -quiet scan_en]
+  if {[llength $held]} {
+    set_case_analysis 0 $held
+  }
+  repair_timing -setup -setup_margin $margin
+  if {[llength $held]} {
+    unset_case_analysis $held
+  }
+}
+
 # Clock pins of the flops and the SRAMs; clock gates are the tree's own.
 proc clock_sinks {} {
   set found {}

@@ -224,7 +224,7 @@ report_slack $reports/cts_slack_before_repair.txt "after tree"
 set repair_reachable_ends 1
 source $::env(REPAIR_SETTINGS)
 repair_design
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_functional_setup $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

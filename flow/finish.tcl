@@ -48,6 +48,14 @@ foreach corner {slow fast} {
     $level $corner [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
     [worst_slack -min -scene $corner] [lindex [dict get $clock $corner flops] 1] [expr {$high - $low}]]
 }
+# setup with scan_en held at 0 as in the func mode, which setup repair uses
+set held [get_ports -quiet scan_en]
+if {[llength $held]} {
+  set_case_analysis 0 $held
+  puts $out [format "%s routed at slow, scan_en at 0: setup WNS %.1f ps, TNS %.1f ps" $level \
+    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+  unset_case_analysis $held
+}
 puts $out "$level routed: $violations router violations after fill, [llength [hold_buffers]] hold buffers"
 close $out
 

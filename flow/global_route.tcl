@@ -24,7 +24,7 @@ set repair_reachable_ends 1
 source $::env(REPAIR_SETTINGS)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+repair_functional_setup $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
