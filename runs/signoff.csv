@@ -2,30 +2,30 @@ name,figure,value
 fre_combine,bench_steady_from_ns,42751
 fre_combine,bench_steady_to_ns,86436
 fre_combine,bench_tile_cycles,16384
-fre_combine,cell_area_um2,2978.84
+fre_combine,cell_area_um2,2980.66
 fre_combine,core_area_um2,18930.8
 fre_combine,die_area_um2,18930.8
 fre_combine,excepted_endpoints,0
 fre_combine,exceptions,3
-fre_combine,hold_slack_ns,0.014198
+fre_combine,hold_slack_ns,0.012998
 fre_combine,period_ns,0.8889
-fre_combine,power_mw,29.5483
-fre_combine,setup_slack_ns,0.023064
+fre_combine,power_mw,29.5616
+fre_combine,setup_slack_ns,0.016814
 fre_combine,synth_cells,16670
 fre_combine,timed_endpoints,19910
-fre_combine,wire_length_um,160423
+fre_combine,wire_length_um,160294
 fre_lane,bench_steady_from_ns,42751
 fre_lane,bench_steady_to_ns,86436
 fre_lane,bench_tile_cycles,16384
-fre_lane,cell_area_um2,3447.59
+fre_lane,cell_area_um2,3448.53
 fre_lane,core_area_um2,37263
 fre_lane,die_area_um2,37263
 fre_lane,excepted_endpoints,0
 fre_lane,exceptions,3
-fre_lane,hold_slack_ns,0.012856
+fre_lane,hold_slack_ns,0.012758
 fre_lane,period_ns,0.8889
-fre_lane,power_mw,63.019
-fre_lane,setup_slack_ns,0.007746
+fre_lane,power_mw,63.1695
+fre_lane,setup_slack_ns,0.014649
 fre_lane,synth_cells,19711
 fre_lane,timed_endpoints,21541
-fre_lane,wire_length_um,295433
+fre_lane,wire_length_um,293860
