@@ -55,11 +55,23 @@ set pin_layer_vertical M7
 # on every M6 strap of the partitions at a pitch of 10.8 um, inside the 20 um
 # that the partitions' drop allows, and the parent feeds the M9 straps. The cut
 # pitches keep the V6 and V8 arrays of pdngen at the deck's spacing.
+# M8 and M9 carry no signals. Sign-off reads 0.4 ohm a square on them, and
+# with straps of 1.6 um the drop from the feed points to the lanes' pins came
+# to 2.8% (run 010). They are now as wide as the kit allows (2 um), and M8
+# has one strap of each net every 10.8 um.
 set grid_pin_layer M9
 set grid_straps {
   {M7 0.544 0.544 10.8 2.16}
-  {M8 1.6 1.6 21.6 4.32}
-  {M9 1.6 1.6 21.6 4.32}
+  {M8 2.0 3.4 10.8 4.32}
+  {M9 2.0 1.6 21.6 4.32}
+}
+# The channel between the lanes and the combine, which holds the clock spine,
+# has only the M7 pair at 315.4 um over its rows, which end at 324.6 um; the
+# cells at the far end of those rails (the combine's input registers, the
+# spine's buffers) dropped 11 mV (run 010). A pair of its own lies near the
+# rows' east end.
+set extra_straps {
+  {M7 0.544 0.544 322.56}
 }
 set grid_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set macro_grid_cells {fre_lane fre_combine}

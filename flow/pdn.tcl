@@ -28,6 +28,14 @@ foreach strap $grid_straps {
   lassign $strap layer width spacing pitch offset
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
 }
+# single strap pairs where a level's grid needs one off its pitch
+if {[info exists extra_straps]} {
+  foreach strap $extra_straps {
+    lassign $strap layer width spacing offset
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch [expr {2 * ($width + $spacing)}] \
+      -offset $offset -number_of_straps 1
+  }
+}
 foreach entry $grid_connects {
   connect core $entry
 }
