@@ -134,6 +134,9 @@ set rib_rise 5.94
 # top's mean register arrival. Pads go in front of a rib driver for the
 # coarse part, and the driver takes the size of these that comes closest.
 set spine_tolerance 3.0
+# A gate's registers may come this far after their clock's mean, in ps, at SS
+# on the trial global route (top_cts.tcl, gated branches).
+set gate_tolerance 8.0
 set rib_drivers {}
 foreach size {BUFx4f_ASAP7_75t BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t \
                 BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t} {

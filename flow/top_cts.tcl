@@ -211,9 +211,12 @@ while {$top_mean < $needed - $spine_tolerance && $root_pads < 12} {
 # front for the rest. The test input of the clock
 # mux, which carries the port clock to them while the chains shift, then
 # goes where it sees the clock with the functional input.
-proc tree_nets {} {
+proc tree_nets {{root ""}} {
+  if {$root eq ""} {
+    set root $::clock_net
+  }
   set found {}
-  set pending [list $::clock_net]
+  set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending end]
     set pending [lrange $pending 0 end-1]
@@ -223,7 +226,7 @@ proc tree_nets {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-          && ![regexp {^clock_(spine|tap_pad)_} [$inst getName]]} {
+          && ![regexp {^clock_(spine|rib|tap_pad|gate_pad)_} [$inst getName]]} {
         lappend pending [[$inst findITerm Y] getNet]
       }
     }
@@ -231,12 +234,12 @@ proc tree_nets {} {
   return $found
 }
 
-proc retap {pin target} {
+proc retap {pin target {root ""}} {
   set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
   set iterm [$inst findITerm [get_property [get_pins $pin] lib_pin_name]]
   lassign [$inst getLocation] x y
   set tap ""
-  foreach net [tree_nets] {
+  foreach net [tree_nets $root] {
     set driver [[$net getFirstOutput] getInst]
     set arrival [lindex [clock_arrival "[$driver getName]/Y" slow] 0]
     lassign [$driver getLocation] tap_x tap_y
@@ -256,7 +259,7 @@ proc retap {pin target} {
   estimate_parasitics -global_routing
   set pads 0
   while {[lindex [clock_arrival $pin slow] 0] < $target - $::spine_tolerance && $pads < 6} {
-    pad_in_front $pin "clock_tap_pad_[$inst getName]_$pads" [list [microns $x] [microns $y]]
+    pad_in_front $pin "clock_tap_pad_[regsub -all {[^A-Za-z0-9_]+} [$inst getName] _]_$pads" [list [microns $x] [microns $y]]
     incr pads
   }
   puts [format "%s: tap %s, %d pads, clock at %.1f ps for %.1f ps" $pin [$tap getName] $pads \
@@ -276,6 +279,89 @@ puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" [me
 
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" [mean_clock_arrival clk_ctrl slow] $top_mean]
+
+# gated branches
+# The tree builder balances each clock gate's branch on placement estimates.
+# On the trial global route the branches of the top's gates spread from 520
+# to 580 ps at SS (u_tile_params' second set, 515 registers, 40 ps late; the
+# register file's byte gates up to 50 ps late), and data between them took
+# most of the top's hold buffers. Each core-clock gate whose registers come
+# more than gate_tolerance after the clock's mean moves to an earlier net of
+# its tree. Padding the early gates as well, and moving the control clock's,
+# put the control registers 70 ps after the core's (run 010).
+proc clock_root_net {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "no root above net [$net getName]"
+}
+
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $inst
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+proc balance_gates {} {
+  set moved 0
+  foreach clock {clk_core} {
+    set groups [dict create]
+    set all {}
+    dict for {pin time} [register_arrivals $clock slow] {
+      set name [sta::get_full_name $pin]
+      set inst [[block] findInst [get_full_name [get_cells -of_objects [get_pins $name]]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      lappend all $time
+      set gate [gate_of [$inst findITerm [get_property [get_pins $name] lib_pin_name]]]
+      if {$gate ne ""} {
+        dict lappend groups [$gate getName] $time
+      }
+    }
+    set reference [mean $all]
+    dict for {name times} $groups {
+      set gate [[block] findInst $name]
+      set offset [expr {[mean $times] - $reference}]
+      if {$offset <= $::gate_tolerance} {
+        continue
+      }
+      set clock_pin "$name/CLK"
+      set arrival [lindex [clock_arrival $clock_pin slow] 0]
+      set target [expr {$arrival - $offset}]
+      set root [clock_root_net [[$gate findITerm CLK] getNet]]
+      if {[catch {retap $clock_pin $target $root} message]} {
+        puts "$name: $message"
+        continue
+      }
+      incr moved
+      puts [format "%s (%s, %d registers): %.1f ps off the mean, clock pin from %.1f to %.1f ps at SS" $name $clock \
+        [llength $times] $offset $arrival [lindex [clock_arrival $clock_pin slow] 0]]
+    }
+  }
+  return $moved
+}
+puts "gated branches: [balance_gates] gates moved"
+set top_mean [mean_clock_arrival clk_core slow]
+puts [format "core registers at %.1f ps at SS after the gates moved" $top_mean]
 
 proc trim_driver {inst driver} {
   set target [spine_target $inst $::top_mean]
