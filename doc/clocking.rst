@@ -142,6 +142,16 @@ exchange data with, and well under the limit of 714 ps on ``clk_ctrl``.
      - 100 ps
      - 80 ps + 20 ps
 
+The top's clock gates get their branches from the tree builder, which
+balances them on placement estimates. On the clock stage's trial global
+route one of them, the tile parameters' shadow gate, whose 518 registers
+drive the shift ports of all four lanes across the die, came 59 ps after the
+mean, and after routing some 100 ps. The clock stage therefore moves each
+core-clock gate whose registers come more than 8 ps after the clock's mean
+to an earlier net of its own tree. Early gates and the control clock's
+gates are left alone: padding them as well put the control registers 70 ps
+after the core's (run 010).
+
 Uncertainty is 27 ps for setup and 8 ps for hold on all clocks. Timing
 applies a 5% derate, early and late, on cells and nets, and 10% on instances
 that have only a typical view (the SRAMs).

@@ -391,6 +391,16 @@ partition M6 strap at most 20 um apart, with M8 and M9 above. The parent feeds
 the M9 straps, and we assume one feed point a rail every 50 um along each
 strap.
 
+The top's M7 straps are 0.544 um wide at a pitch of 10.8 um for each rail,
+M8 straps 2 um wide at 10.8 um and M9 straps 2 um wide at 21.6 um; 2 um is
+the kit's widest wire on M8 and M9. Sign-off's drop analysis takes 0.401
+ohm a square on all three layers. The channel between the lanes and the
+combine, which holds the clock spine, gets one more M7 pair at 322.56 um,
+since its rows end 9 um from the regular pair and the cells there are dense
+(the combine's input registers and the spine's buffers). With 1.6 um straps
+on M8 and M9 at 21.6 um the top dropped 2.84% at the lanes' pins; with this
+grid it drops 0.60% (run 010).
+
 Most of a partition's drop is along its M6 straps between two M7 landings.
 Over a lane's macro row the macros draw 0.83 uA/um2, and with a VDD strap
 every 5.4 um a 20 um stretch of strap carries 90 uA through 26 ohm (from the
