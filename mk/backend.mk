@@ -75,3 +75,17 @@ $(BACKEND_SHORT_$(1))-gds: $(BUILD)/$(1)/6_final.gds
 $(BACKEND_SHORT_$(1))-routed-views: $(BUILD)/$(1)/reports/clock_port_latency.txt
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call backend_targets,$(level))))
+
+# routed pictures of the partitions for the documents
+DOC_IMAGES ?= doc/images
+PARTITION_PICTURE_RESOLUTION ?= 0.384
+PARTITION_PICTURES := $(foreach level,$(PARTITIONS),$(DOC_IMAGES)/$(level)_routed.png)
+$(PARTITION_PICTURES): $(DOC_IMAGES)/%_routed.png: $(BUILD)/%/6_final.def flow/routed_picture.tcl
+	@mkdir -p $(@D) $(BUILD)/$*/logs
+	@echo "$@: picture"
+	@env QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ RESOLUTION=$(PARTITION_PICTURE_RESOLUTION) BLOCK_LEFS="" \
+	  $(OPENROAD) -no_splash -exit flow/routed_picture.tcl > $(BUILD)/$*/logs/doc_picture_routed.log 2>&1 && [ -f $@ ] || \
+	  { tail -n 20 $(BUILD)/$*/logs/doc_picture_routed.log; exit 1; }
+
+.PHONY: partition-routed-pictures
+partition-routed-pictures: $(PARTITION_PICTURES)
