@@ -295,6 +295,9 @@ test at the ports to reach, are listed as weaknesses of the bench:
      - the transform's column tag is low whenever its output is not valid
    * - the reset of the receiver's ``tile_done`` lost
      - the register follows ``good_end`` in every cycle, which is low in reset
+   * - ``write_is_shift`` stuck at 1 in the register file's byte enables
+       of the shift registers (run 010, top)
+     - not analysed yet; a weakness of the bench until a test reaches it
    * - TUSER ignored in the receiver's ``continue_beat``
      - the extra pixel that it sends on a cut tile lands in the dropped set,
        which the next tile's first repeat overwrites

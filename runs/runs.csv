@@ -20,4 +20,9 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-23,fre_combine,d709648,signoff,23.1,0.0,14.2,,0,2978.8,19534,routed; SIGNOFF PASS; drop 0.32% (run 009)
 2026-12-23,fre_top,uncommitted,route,31.4,0.0,14.5,,0,,,first route on the partitions of d824a4a; flow extraction (run 008)
 2026-12-23,fre_top,dc7107a,route,,,,123 edges,1264,,,second route on the partitions of 41c3c25; ECO extraction stops (run 008)
-2026-12-23,fre_top,0a27640,route,22.4,0.0,10.6,66 edges,0,,,density 0.45; routes clean; flat SS setup -10.3 ps in lanes, FF hold -7.7 ps (run 008)
+2026-12-23,fre_top,0a27640,route,22.4,0.0,10.6,66 edges,0,,,density 0.45; routes clean; flat SS setup -10.3 ps in lanes; FF hold -7.7 ps (run 008)
+2026-12-23,fre_lane,2203381,route,6.4,0.0,14.3,,0,3448.5,23920,setup repair with scan_en at 0; sign-off +14.6 / +12.8 ps; drop 0.33% (run 010)
+2026-12-23,fre_combine,2203381,route,9.9,0.0,13.3,,0,2980.7,19540,setup repair with scan_en at 0; sign-off +16.8 / +13.0 ps; drop 0.32% (run 010)
+2026-12-23,fre_top,fe662b1,signoff,,,,,0,,,first whole sign-off run: structure (byte address bits) and ir (2.84% VDD) fail (run 010)
+2026-12-23,fre_top,uncommitted,route,31.1,0.0,12.0,,0,,25199,flow of fe662b1 with the delay cells freed for hold repair (as 2beb447); 9098 hold buffers (18.3%) (run 010)
+2026-12-23,fre_top,8d3f33a,route,21.9,0.0,13.9,27 edges,0,,24866,2 um M8/M9 grid and channel M7 pair; late core gates moved; 9032 hold buffers (18.2%); flat setup +9.9 ps (run 010)
