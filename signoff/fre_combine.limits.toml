@@ -28,3 +28,8 @@ name = "clk_shift"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 80.406 x 235.44 um, the combine's 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 18931

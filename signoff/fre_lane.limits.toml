@@ -27,3 +27,8 @@ name = "clk_shift"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 300.024 x 124.2 um, the lane's 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 37263

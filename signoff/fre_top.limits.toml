@@ -64,3 +64,9 @@ output_ns = [0.0, 0.889]
 [[goal]]
 figure = "bench_tile_cycles"
 max = 16384
+
+# outline at RTL freeze: 420.39 x 560.52 um, the partitions' outlines with
+# channels of at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 235637
