@@ -6,11 +6,12 @@ include tools/top_backend.mk
 TOP_DIR = $(BUILD)/fre_top
 
 # The stages after placement time the partitions by their routed views, one
-# a corner, and rerun whenever a partition is built again.
+# a corner, and rerun whenever a partition is built again. The clock stage
+# reads every corner's clock-port latency, the typical one included.
 top_views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_$(1).lib)
 TOP_ROUTED_LEFS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
 TOP_BACKEND_SETTINGS = flow/backend.tcl flow/common.tcl flow/fre_top.tcl $(call level_sdc,fre_top) \
-  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) $(call top_views,slow) $(call top_views,fast)
+  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) $(foreach corner,$(CORNERS),$(call top_views,$(corner)))
 
 TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 6_final
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call top_views,slow)
