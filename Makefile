@@ -18,13 +18,14 @@ RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 BLACKBOXES_fre_top := fre_lane fre_combine
 
-# The top reads the partitions' abstracts and timing views, written from this
-# checkpoint of each; layout reads the slow views.
+# Placed views of a partition, from this checkpoint, serve early work on the
+# top; the top's layout stages read the routed views, so that a build from a
+# clean checkout and a later one lay out the same top.
 ABSTRACT_SOURCE ?= 3_place
 PARTITIONS := fre_lane fre_combine
 CORNERS := slow typical fast
-BLOCK_LEFS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level).lef)
-BLOCK_LIBS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/$(level)_slow.lib)
+BLOCK_LEFS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
+BLOCK_LIBS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_slow.lib)
 
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= $(CONSTRAINTS)/$(level).sdc))
 

@@ -37,9 +37,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
 	$(call run_stage,$(call merge_gds,$<,$*),6_gds)
 
 # Routed views of a partition for the top, each corner in a session of its
-# own. They are written under views/routed/ and copied over the placed views
-# that the Makefile's view rules write, together with the clock-port latency
-# of each corner.
+# own, with the clock-port latency of each corner.
 define routed_view_rule
 $(BUILD)/$(1)/views/routed/$(1)_$(2).lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/routed_view.tcl \
   flow/backend.tcl flow/common.tcl flow/$(1).tcl $$$$(call level_sdc,$(1)) FORCE
@@ -53,8 +51,6 @@ $(BUILD)/$(1)/views/routed/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/abstract.tcl
 $(BUILD)/$(1)/reports/clock_port_latency.txt: $(BUILD)/$(1)/views/routed/$(1).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/routed/$(1)_$(corner).lib)
 	@cat $(foreach corner,$(CORNERS),$(BUILD)/$(1)/reports/clock_port_latency_$(corner).txt) > $$@
-	@cp $(BUILD)/$(1)/views/routed/$(1).lef $(BUILD)/$(1)/views/$(1).lef
-	@$(foreach corner,$(CORNERS),cp $(BUILD)/$(1)/views/routed/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).lib;)
 	@cat $$@
 endef
 

@@ -17,7 +17,7 @@ FLAT_LAYOUT_fre_combine ?= $(BUILD)/fre_combine
 FLAT_LAYOUT_fre_top ?= $(BUILD)/fre_top
 $(foreach level,$(LEVELS),$(eval FLAT_DEF_$(level) ?= $$(FLAT_LAYOUT_$(level))/6_final.def))
 $(foreach level,$(LEVELS),$(eval FLAT_SPEF_$(level) ?= $$(FLAT_LAYOUT_$(level))/6_final.spef))
-FLAT_ABSTRACTS ?= $(foreach level,$(PARTITIONS),$(FLAT_LAYOUT_$(level))/views/$(level).lef)
+FLAT_ABSTRACTS ?= $(foreach level,$(PARTITIONS),$(FLAT_LAYOUT_$(level))/views/routed/$(level).lef)
 
 FLAT_NETLISTS = $(foreach level,$(LEVELS),$(FLAT_DIR)/netlists/$(level).v)
 FLAT_DEFS = $(foreach level,$(LEVELS),$(level)=$(FLAT_DEF_$(level)))

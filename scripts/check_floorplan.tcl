@@ -75,7 +75,7 @@ if {[info exists ::env(FLOORPLAN_LEFS)]} {
     lappend lefs $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
   }
   lappend lefs $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef
-  foreach view [glob -nocomplain build/fre_lane/views/fre_lane.lef build/fre_combine/views/fre_combine.lef] {
+  foreach view [glob -nocomplain build/fre_lane/views/routed/fre_lane.lef build/fre_combine/views/routed/fre_combine.lef] {
     lappend lefs $view
   }
 }
