@@ -69,6 +69,10 @@ What a run judges
    * - port budgets of each partition copy, both sides of every port
      - the partitions' port constraints
      - every corner and mode
+   * - reference of the top's port budgets, the top register nearest the
+       mean clock arrival over the top's own registers
+     - within 1 ps of that mean
+     - every corner and mode
 
 The divider register makes ``clk_ctrl`` and taps the tree early on purpose.
 It is listed apart and left out of insertion and skew. A run also fails when
@@ -148,8 +152,14 @@ The SRAMs have only a typical view. The partitions' constraints derate them
 by 10%, and the top's constraints do not reach them, so the flat run sets the
 same derate itself.
 
-The top's port budgets take their reference from the register nearest the
-mean arrival of all registers of a clock. In the flat session those include
-the partitions' registers, where the top's sign-off counts only its own. The
-summary gives both means and the mean over the top's port registers, so the
-shift of the reference can be read off.
+The top's constraints take the reference of each port budget from
+``at_mean_arrival``, the register nearest the mean clock arrival of a clock's
+registers. The top's sign-off sees the partitions as macros, so its mean
+covers the top's own registers only, while in the flat session it would
+cover every partition register as well. While the flat run reads the
+constraints, it therefore replaces that procedure with one that makes the
+same choice over the top's own registers. The constraint files are read
+unchanged. The summary gives the reference of each clock with its arrival,
+the mean over the top's own registers, the mean over every register and the
+mean over the top's port registers, and the run fails when the reference
+lies more than 1 ps from the top's own mean.

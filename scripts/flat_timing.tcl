@@ -211,7 +211,58 @@ close $out
 # The SRAMs have only a typical view, so the partitions' constraints derate
 # them by 10%. The top's constraints reach no SRAM, and the derate is set here.
 set ::clock_tree_built 1
+
+# I/O reference
+# The top's constraints take each port budget's reference from at_mean_arrival,
+# the register nearest the mean clock arrival. Here that mean would include the
+# partitions' registers, which the top's own sign-off sees inside macros. The
+# procedure is therefore replaced, each time the constraints load it, by one
+# that takes the same choice over the top's own registers.
+set references {}
+proc top_reference {clock} {
+  set clock [get_name [lindex [get_clocks $clock] 0]]
+  if {[dict exists $::references $clock]} {
+    return [list -clock $clock -reference_pin [get_pins [lindex [dict get $::references $clock] 0]]]
+  }
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    set cell [get_cells -of_objects $pin]
+    if {[owner $name] ne "top" || [get_property $cell is_macro]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    # all_registers also lists the registers of a clock generated from this one
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    if {[string first "($clock ^)" $text] < 0} {
+      continue
+    }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      fail "unparsed clock arrival of '$clock' at $name for the I/O reference: $text"
+    }
+    dict set arrivals $name [expr {($early + $late) / 2.0}]
+  }
+  if {![dict size $arrivals]} {
+    fail "no register of the top is clocked by $clock, so its port budgets have no reference"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ranked [lmap {name time} $arrivals {list [expr {abs($time - $mean)}] $name $time}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name time
+  dict set ::references $clock [list $name $time $mean [dict size $arrivals]]
+  return [list -clock $clock -reference_pin [get_pins $name]]
+}
+set reference_body {top_reference $clock}
+proc replace_reference {command code result operation} {
+  if {[info procs ::at_mean_arrival] ne "" && [info body ::at_mean_arrival] ne $::reference_body} {
+    proc ::at_mean_arrival {clock} $::reference_body
+  }
+}
+trace add execution source leave replace_reference
 read_sdc $::env(SDC)
+trace remove execution source leave replace_reference
 set_propagated_clock [all_clocks]
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_*]
@@ -601,23 +652,44 @@ foreach clock $clocks {
   }
   lappend lines $text
 }
-# The constraints take the port budgets' reference from every register of a
-# clock, which in a flat session includes the partitions' registers.
+# The reference of the top's port budgets is checked against the arrivals
+# gathered above, apart from the procedure that chose it. It must lie within
+# 1 ps of the mean over the top's own registers, as in the top's own sign-off.
+set reference_tolerance 1.0
 foreach clock $clocks {
   set own [lmap record [select [list $clock] top flop] {lindex $record 4}]
+  if {![llength $own]} {
+    continue
+  }
+  set own_mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+  if {![dict exists $references $clock]} {
+    lappend misses "$clock: the top's constraints took no I/O reference from at_mean_arrival"
+    continue
+  }
+  set pin [lindex [dict get $references $clock] 0]
+  if {![dict exists $sinks $clock $pin]} {
+    lappend misses "$clock: the I/O reference $pin is no register clock pin of the top"
+    continue
+  }
+  set reference [lindex [dict get $sinks $clock $pin] 4]
+  set text [format "%s I/O reference at %s: %s at %.1f ps; mean over the top's own %d registers %.1f ps" $clock $corner \
+    $pin $reference [llength $own] $own_mean]
+  append text [format ", over every register %.1f ps" [lindex [spread [select [list $clock] $regions flop]] 2]]
   set ported {}
-  dict for {pin record} [dict get $sinks $clock] {
-    if {[dict exists $port_registers $pin]} {
+  dict for {name record} [dict get $sinks $clock] {
+    if {[dict exists $port_registers $name]} {
       lappend ported [lindex $record 4]
     }
   }
-  set text [format "%s mean register arrival: %.1f ps over every register, %.1f ps over the top's own" $clock \
-    [lindex [spread [select [list $clock] $regions flop]] 2] [expr {[tcl::mathop::+ {*}$own] / max([llength $own], 1)}]]
   if {[llength $ported] && $mode eq $clock_mode} {
-    append text [format ", %.1f ps over its %d port registers" [expr {[tcl::mathop::+ {*}$ported] / [llength $ported]}] \
-      [llength $ported]]
+    append text [format ", over its %d port registers %.1f ps" [llength $ported] \
+      [expr {[tcl::mathop::+ {*}$ported] / [llength $ported]}]]
   }
   lappend lines $text
+  if {[owner $pin] ne "top" || abs($reference - $own_mean) > $reference_tolerance} {
+    lappend misses [format "%s I/O reference %s at %.1f ps is not the top's own mean arrival %.1f ps" $clock $pin \
+      $reference $own_mean]
+  }
 }
 set text [format "skew across the hierarchy %.1f ps (every clock, every register and SRAM clock pin)" $hierarchy_skew]
 set judged [expr {$mode eq $clock_mode && $corner in $skew_corners}]
