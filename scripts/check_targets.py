@@ -136,6 +136,45 @@ def read_netlist(path, top):
     return top, components
 
 
+def count_cells(components, areas, sizes, classes, blocks, source):
+    counts = {"cells": 0, "cell_area": 0.0, "slvt": 0, "hold": [], "hold_area": 0.0, "placed_area": 0.0, "blocks": 0}
+    unknown = set()
+    for name, master in components:
+        if master in blocks or classes.get(master) == "BLOCK":
+            counts["blocks"] += 1
+            if master not in sizes:
+                unknown.add(master)
+                continue
+            counts["placed_area"] += sizes[master]
+            continue
+        if not KIT_CELL.search(master):
+            unknown.add(master)
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        if not master.startswith("FILLER"):
+            counts["placed_area"] += sizes[master]
+        if PHYSICAL_ONLY.match(master):
+            continue
+        if master not in areas:
+            unknown.add(master)
+            continue
+        counts["cells"] += 1
+        counts["cell_area"] += areas[master]
+        if master.endswith("_SL"):
+            counts["slvt"] += 1
+        if HOLD_NAME.match(name):
+            counts["hold"].append(master)
+            counts["hold_area"] += areas[master]
+    if unknown:
+        raise InputError(f"{source}: {len(unknown)} masters without Liberty area or LEF size: "
+                         + ", ".join(sorted(unknown)[:8]))
+    if counts["cells"] == 0:
+        raise InputError(f"{source}: no standard cells")
+    return counts
+
+
 def stage_of(path):
     name = os.path.basename(path)
     match = re.match(r"^(\d)_", name)
@@ -153,6 +192,8 @@ def main():
     parser.add_argument("--liberty", nargs="+", action="extend", required=True, help="Liberty files of the cells and macros")
     parser.add_argument("--lef", nargs="+", action="extend", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--block", action="append", default=[], help="partition masters inside the level")
+    parser.add_argument("--partition", action="append", default=[], metavar="MASTER=DEF",
+                        help="layout of a partition inside the level, for the hold buffers of the whole design")
     arguments = parser.parse_args()
 
     try:
@@ -171,47 +212,25 @@ def main():
         if not components:
             raise InputError(f"{source}: no instances")
 
-        cells = 0
-        cell_area = 0.0
-        slvt = 0
-        hold = []
-        hold_area = 0.0
-        placed_area = 0.0
-        blocks = 0
-        unknown = set()
-        for name, master in components:
-            if master in arguments.block or classes.get(master) == "BLOCK":
-                blocks += 1
-                if master not in sizes:
-                    unknown.add(master)
-                    continue
-                placed_area += sizes[master]
-                continue
-            if not KIT_CELL.search(master):
-                unknown.add(master)
-                continue
-            if master not in sizes:
-                unknown.add(master)
-                continue
-            if not master.startswith("FILLER"):
-                placed_area += sizes[master]
-            if PHYSICAL_ONLY.match(master):
-                continue
-            if master not in areas:
-                unknown.add(master)
-                continue
-            cells += 1
-            cell_area += areas[master]
-            if master.endswith("_SL"):
-                slvt += 1
-            if HOLD_NAME.match(name):
-                hold.append(master)
-                hold_area += areas[master]
-        if unknown:
-            raise InputError(f"{source}: {len(unknown)} masters without Liberty area or LEF size: "
-                             + ", ".join(sorted(unknown)[:8]))
-        if cells == 0:
-            raise InputError(f"{source}: no standard cells")
+        counts = count_cells(components, areas, sizes, classes, arguments.block, source)
+        partitions = []
+        for entry in arguments.partition:
+            master, _, path = entry.partition("=")
+            if not master or not path:
+                raise InputError(f"--partition {entry}: give MASTER=DEF")
+            design, inner, _, _ = read_def(path)
+            if design != master:
+                raise InputError(f"{path}: the layout of {design}, not of {master}")
+            copies = sum(1 for _, placed in components if placed == master)
+            if copies == 0:
+                raise InputError(f"{source}: no copy of {master}")
+            partitions.append((master, copies, path, count_cells(inner, areas, sizes, classes, [], path)))
+        # A block without a Liberty area among the kit's files is a partition.
+        left_out = sorted({master for _, master in components
+                           if (master in arguments.block or classes.get(master) == "BLOCK") and master not in areas}
+                          - {entry[0] for entry in partitions})
+        if partitions and left_out:
+            raise InputError(f"{source}: partitions without a layout given: {', '.join(left_out)}")
     except InputError as error:
         print(f"FAIL  input: {error}")
         return 1
@@ -223,16 +242,43 @@ def main():
         failed += 0 if passed else 1
         print(f"{'pass' if passed else 'FAIL'}  {level} {text}")
 
-    print(f"{level}: {source}, {cells} standard cells of {cell_area:.1f} um2, {blocks} macros and partitions")
+    cells, cell_area, slvt = counts["cells"], counts["cell_area"], counts["slvt"]
+    print(f"{level}: {source}, {cells} standard cells of {cell_area:.1f} um2, {counts['blocks']} macros and partitions")
 
+    # With its partitions given, the level's own hold share is a figure and the
+    # share over the whole design, every partition copy counted, is the target.
+    hold, hold_area = counts["hold"], counts["hold_area"]
     share = 100.0 * hold_area / cell_area
     kinds = sorted(set(hold))
-    result(share < HOLD_BUFFER_SHARE,
-           f"hold buffers: {len(hold)} cells of {hold_area:.1f} um2, {share:.2f}% of cell area "
-           f"(target under {HOLD_BUFFER_SHARE:.0f}%)" + (f", masters {', '.join(kinds[:6])}" if kinds else ""))
-    non_buffers = [master for master in kinds if not re.match(r"^(BUF|HB)", master)]
+    text = (f"hold buffers: {len(hold)} cells of {hold_area:.1f} um2, {share:.2f}% of its own cell area"
+            + (f", masters {', '.join(kinds[:6])}" if kinds else ""))
+    if partitions:
+        print(f"note  {level} {text} (a figure; the target is judged over the whole design below)")
+    else:
+        result(share < HOLD_BUFFER_SHARE, f"{text} (target under {HOLD_BUFFER_SHARE:.0f}%)")
+    for master, _, _, inner in partitions:
+        kinds += sorted(set(inner["hold"]))
+    non_buffers = sorted({master for master in kinds if not re.match(r"^(BUF|HB)", master)})
     if non_buffers:
         result(False, f"hold buffers: cells named hold<N> that are no buffers: {', '.join(non_buffers)}")
+
+    if partitions:
+        rows = [(level, 1, counts)] + [(master, copies, inner) for master, copies, _, inner in partitions]
+        total_cells = sum(copies * entry["cell_area"] for _, copies, entry in rows)
+        total_hold = sum(copies * entry["hold_area"] for _, copies, entry in rows)
+        copies_text = ", ".join(f"{copies} x {master}" for master, copies, _, _ in partitions)
+        share = 100.0 * total_hold / total_cells
+        result(share < HOLD_BUFFER_SHARE,
+               f"flat hold buffers: {total_hold:.1f} of {total_cells:.1f} um2 of standard cells in the level and "
+               f"{copies_text}, {share:.2f}% (target under {HOLD_BUFFER_SHARE:.0f}%)")
+        print(f"      {'level':<12} {'copies':>6} {'hold buffers':>12} {'hold um2':>10} {'cell um2':>11} "
+              f"{'own share':>9} {'of the flat':>11}")
+        for name, copies, entry in rows:
+            print(f"      {name:<12} {copies:>6} {copies * len(entry['hold']):>12} {copies * entry['hold_area']:>10.1f} "
+                  f"{copies * entry['cell_area']:>11.1f} {100.0 * entry['hold_area'] / entry['cell_area']:>8.2f}% "
+                  f"{100.0 * copies * entry['hold_area'] / total_cells:>10.2f}%")
+        for master, _, path, _ in partitions:
+            print(f"      {master}: {path}")
 
     share = 100.0 * slvt / cells
     result(share <= SLVT_SHARE, f"SLVT: {slvt} of {cells} cells, {share:.2f}% (target at most {SLVT_SHARE:.0f}%)")
@@ -246,9 +292,9 @@ def main():
             result(False, f"utilization: stage of {arguments.def_file} not known, give --stage")
         else:
             below, above = UTILIZATION_BAND[stage]
-            utilization = 100.0 * placed_area / core
+            utilization = 100.0 * counts["placed_area"] / core
             result(target - below <= utilization <= target + above,
-                   f"utilization: {placed_area:.1f} of {core:.1f} um2 core (die {die:.1f} um2), "
+                   f"utilization: {counts['placed_area']:.1f} of {core:.1f} um2 core (die {die:.1f} um2), "
                    f"{utilization:.2f}% (target {target:.0f}%, at {stage} {target - below:.0f} to {target + above:.0f}%)")
     else:
         print(f"note  {level} utilization: the specification sets no target for this level")
