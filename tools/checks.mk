@@ -113,7 +113,9 @@ targets-lane:
 targets-combine:
 	$(call check_targets,fre_combine)
 
+# The top's hold buffers are judged over the whole design, every partition copy
+# counted from the partitions' own layouts.
 targets-top:
-	$(call check_targets,fre_top,--lef $(SCAN_ABSTRACTS))
+	$(call check_targets,fre_top,--lef $(SCAN_ABSTRACTS) $(foreach level,$(PARTITIONS),--partition $(level)=$(call layout_def,$(level))))
 
 targets: targets-lane targets-combine targets-top
