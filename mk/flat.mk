@@ -24,7 +24,7 @@ FLAT_DEFS = $(foreach level,$(LEVELS),$(level)=$(FLAT_DEF_$(level)))
 FLAT_SPEFS = $(foreach level,$(LEVELS),$(level)=$(FLAT_SPEF_$(level)))
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)-$(mode)))
 
-.PHONY: flat-timing flat-netlists $(addprefix flat-,$(FLAT_RUNS))
+.PHONY: flat-timing flat-netlists flat-partition-ports $(addprefix flat-,$(FLAT_RUNS))
 
 # netlist of each level, written afresh from its DEF at every call
 $(FLAT_DIR)/netlists/%.v: FORCE
@@ -50,6 +50,24 @@ $(FLAT_DIR)/$(1)_$(2)/summary.txt: $(FLAT_NETLISTS) scripts/flat_timing.tcl FORC
 	@cat $$@
 endef
 $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(eval $(call flat_run_rule,$(corner),$(mode)))))
+
+# each partition alone under its own constraints, slack at every port: the
+# inside side of its port budgets beside the outside side of the flat runs
+define partition_ports_rule
+flat-ports-$(1)-$(2)-$(3): $(FLAT_DIR)/partitions/$(1)_$(2)_$(3)/summary.txt
+
+$(FLAT_DIR)/partitions/$(1)_$(2)_$(3)/summary.txt: $(FLAT_DIR)/netlists/$(1).v scripts/partition_ports.tcl FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@$$(call partition_ports,$(1),$(2),$(3)) > $$(@D)/partition_ports.log 2>&1 || \
+	  { tail -n 40 $$(@D)/partition_ports.log; echo "$$(@D): failed, log in $$(@D)/partition_ports.log"; exit 1; }
+	@cat $$@
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+  $(eval $(call partition_ports_rule,$(level),$(corner),$(mode))))))
+
+flat-partition-ports: $(foreach level,$(PARTITIONS),$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+  flat-ports-$(level)-$(corner)-$(mode))))
 
 # every corner and mode; a run that left no summary counts as failed
 flat-timing:
