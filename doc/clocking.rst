@@ -229,7 +229,7 @@ The top's port budgets are the specification's limits:
      - input and output
      - 889 ps
 
-A budget counts from the mean clock arrival at the port's registers, not
+A budget counts from the mean clock arrival at the top's own registers, not
 from the ``clk`` pin. Pin timing cannot work here. With the top's port
 registers at about 480 ps at SS, an ``m_axis`` output would have to be valid
 ``889 - 400 - 27 = 462`` ps after the pin edge, before its own register is
@@ -254,22 +254,13 @@ partition's scan ports and 4 ns inside.
 Chip integration must deliver the clocks of the neighbouring blocks (the
 detector interface on the west, the frame writer on the east and the
 AXI4-Lite fabric on the north) to their registers that face these ports at
-the engine's mean port-register arrival, within 100 ps, at every corner. The
-arrival grows from FF to SS, and a fixed delay in the parent's tree will not
-match it at all corners. The parent's tree should instead be balanced against
-the engine's port registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Mean clock arrival at the top's port registers
-   * - SS
-     - about 480 ps (estimate from the budget above)
-   * - TT
-     - to be filled from the top's flat timing run
-   * - FF
-     - to be filled from the top's flat timing run
+the engine's I/O reference, at every corner. Any difference between a
+neighbour's clock at its registers and that reference comes out of the
+neighbour's share of the budget. The arrival grows from FF to SS, and a fixed
+delay in the parent's tree will not match it at all corners. The parent's
+tree should instead be balanced against the engine's I/O reference. The
+reference is defined exactly, with its figure at each corner, in
+:doc:`integration`, section Clock and I/O timing.
 
 ``ctrl_phase`` is timed on ``clk_core`` from the same reference. Its budget is
 not among the specification's limits, and the top's constraints give it the

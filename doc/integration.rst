@@ -58,17 +58,37 @@ The ``clk`` pin takes ``clk_core`` (888.9 ps) in the functional mode and
 each reset, because all resets are synchronous and the divider sets its phase
 at the core reset's release.
 
-The top's port budgets count from the mean clock arrival at the engine's port
-registers, not from the ``clk`` pin (derived in :doc:`clocking`, section I/O
-timing reference). This is a requirement on the parent:
+The top's port budgets count from the engine's I/O reference, not from the
+``clk`` pin (derived in :doc:`clocking`, section I/O timing reference). At
+each corner and for each clock, the reference is the clock arrival at the top
+register nearest the mean arrival over the top's own registers on that clock,
+each taken midway between its early and late arrival. The partitions'
+registers and the SRAMs are not counted. The constraints set the reference
+with ``at_mean_arrival``, and flat timing makes the same choice with the
+partitions in place (:doc:`timing_flat`, section Differences from sign-off).
+This is a requirement on the parent:
 
 * The detector interface, the frame writer and the AXI4-Lite fabric must get
-  the clock at their registers that face the engine's ports at the engine's
-  mean port-register arrival, within 100 ps, at every corner.
+  the clock at their registers that face the engine's ports at the I/O
+  reference of the port's clock, at every corner. Any difference between a
+  neighbour's clock at its registers and that reference comes out of the
+  neighbour's share of the budget.
 * The AXI4-Lite ports work on ``clk_ctrl``, which the fabric does not
   receive. The fabric clocks its AXI4-Lite registers with ``clk`` and enables
   them with ``ctrl_phase``, so they take and change data only at the ``clk``
   edges at which ``clk_ctrl`` rises.
+
+For example, if the detector interface's registers get ``clk`` 20 ps after
+the ``clk_core`` reference, their data leaves 20 ps late and has 336 ps, not
+356 ps, to reach ``s_axis_tdata``. If they get it 20 ps early, their data
+may change 20 ps before the reference, and their path must add those 20 ps
+of delay to meet the engine's minimum input delay of 0.
+
+The figures below are from flat timing of the layouts of commit eaaabd1 (run
+011) and from the partitions' routed views of the same layouts. The arrival
+of a neighbour's clock is set against the I/O reference. The mean over the
+top's port registers is given for comparison only, and the sign-off keeps
+each port register within 44.4 ps (5% of the period) of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -77,20 +97,30 @@ timing reference). This is a requirement on the parent:
      - SS
      - TT
      - FF
-   * - mean clock arrival at the top's port registers
-     - about 480 ps (estimate)
-     - to be filled from the top's flat timing run
-     - to be filled from the top's flat timing run
-   * - ``fre_lane`` clock-port latency
-     - about 280 ps (estimate)
-     - to be filled from the lane's routed sign-off run
-     - to be filled from the lane's routed sign-off run
-   * - ``fre_combine`` clock-port latency
-     - about 280 ps (estimate)
-     - to be filled from the combine's routed sign-off run
-     - to be filled from the combine's routed sign-off run
-
-The SS figures will also be replaced by those runs.
+   * - I/O reference, ``clk_core`` (func)
+     - 514.5 ps
+     - 398.2 ps
+     - 336.8 ps
+   * - I/O reference, ``clk_ctrl`` (func)
+     - 516.0 ps
+     - 390.4 ps
+     - 321.8 ps
+   * - I/O reference, ``clk_shift`` (shift)
+     - 516.3 ps
+     - 399.1 ps
+     - 337.0 ps
+   * - mean ``clk_core`` arrival at the top's 273 port registers
+     - 518.3 ps
+     - 402.7 ps
+     - 341.8 ps
+   * - ``fre_lane`` clock-port latency, mean over its registers
+     - 260.8 ps
+     - 199.3 ps
+     - 166.7 ps
+   * - ``fre_combine`` clock-port latency, mean over its registers
+     - 267.8 ps
+     - 207.2 ps
+     - 175.0 ps
 
 Resets
 ------
