@@ -307,6 +307,245 @@ Latencies
      - two stations
      - 2, equal for every partition
 
+Partition port budgets
+----------------------
+
+Every partition port crosses one cycle between a top station and a partition
+register. The partition keeps 356 ps of it (setup uncertainty included) and
+gives 533 ps to the top, both counted from the mean clock arrival at the
+copy's registers (derived in :doc:`clocking`, section I/O timing reference).
+In the shift mode the scan ports take 6,000 ps outside and 4,000 ps inside,
+and every other port keeps its 533 ps outside. The budgets apply at every
+corner and to every copy of the lane in its own position.
+
+The tables give what each side needs from its budget and the margin left, in
+ps, for the layouts of commit eaaabd1 (run 011). A need is the budget less
+its margin. The outside figures come from flat timing, each the worst of the
+four lane positions (:doc:`timing_flat`, section Port budgets in place). The
+inside figures come from each partition timed alone under its own
+constraints. Setup is worst at SS for every row. Hold is the worst of SS, TT
+and FF, and is at FF unless the row names SS. A port is an input unless it is
+marked (out). In the shift mode the ports other than scan read the same
+outside figures as in the functional mode, and ``scan_en`` is held at 0 in
+the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside need
+     - Outside margin
+     - Inside need
+     - Inside margin
+     - Hold margin outside
+     - Hold margin inside
+   * - ``wt_data``, ``wt_addr``, ``wt_valid``
+     - func
+     - 592.4 (lane 0)
+     - -59.4
+     - 295.6
+     - 60.3
+     - 14.1 (lane 3)
+     - 20.0
+   * - ``cfg_shift``
+     - func
+     - 569.1 (lane 0)
+     - -36.1
+     - 306.4
+     - 49.5
+     - 9.4 (lane 0)
+     - 14.9
+   * - ``seq_start``, ``seq_first``, ``seq_drain``, ``seq_set``, ``seq_norm``
+     - func
+     - 341.6 (lane 3)
+     - 191.4
+     - 349.3
+     - 6.6
+     - 20.7 (lane 2)
+     - 27.8
+   * - ``seq_headroom0``, ``seq_headroom1`` (out)
+     - func
+     - 299.4 (lane 3)
+     - 233.6
+     - 276.6
+     - 79.3
+     - -10.6 (lane 1, SS)
+     - 77.4
+   * - ``in_*``
+     - func
+     - 402.6 (lane 0)
+     - 130.4
+     - 295.0
+     - 60.9
+     - 15.7 (lane 2)
+     - 22.1
+   * - ``out_*`` (out)
+     - func
+     - 383.7 (lane 3)
+     - 149.3
+     - 205.6
+     - 150.3
+     - 22.4 (lane 2)
+     - 43.2
+   * - ``rst_n``
+     - func
+     - 333.8 (lane 0)
+     - 199.2
+     - 343.0
+     - 12.9
+     - 19.0 (lane 2)
+     - 28.4
+   * - ``scan_in``
+     - func
+     - 589.9 (lane 3)
+     - -56.9
+     - 301.7
+     - 54.2
+     - 1.5 (lane 0)
+     - 14.5
+   * - ``scan_out`` (out)
+     - func
+     - 563.7 (lane 3)
+     - -30.7
+     - 259.2
+     - 96.7
+     - 37.2 (lane 0)
+     - 45.5
+   * - ``scan_in``
+     - shift
+     - 4,500.2 (lane 3)
+     - 1,499.8
+     - 301.7
+     - 3,698.3
+     - 0.6 (lane 0)
+     - 14.5
+   * - ``scan_out`` (out)
+     - shift
+     - 4,470.4 (lane 3)
+     - 1,529.6
+     - 259.2
+     - 3,740.8
+     - 35.8 (lane 0)
+     - 45.5
+   * - ``scan_en``
+     - shift
+     - 6,442.8 (lane 2)
+     - -442.8
+     - 1,125.2
+     - 2,874.8
+     - 204.5 (lane 1)
+     - 42.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Outside need
+     - Outside margin
+     - Inside need
+     - Inside margin
+     - Hold margin outside
+     - Hold margin inside
+   * - ``in0_*`` to ``in3_*``, ``in_elem``, ``in_first``
+     - func
+     - 384.7
+     - 148.3
+     - 324.0
+     - 31.9
+     - 28.9
+     - 17.6
+   * - ``seq_start``, ``seq_gain``, ``seq_norm``, ``seq_drain``
+     - func
+     - 507.5
+     - 25.5
+     - 330.0
+     - 25.9
+     - 61.2
+     - 21.1
+   * - ``seq_ready`` (out)
+     - func
+     - 396.4
+     - 136.6
+     - 304.1
+     - 51.8
+     - 149.1
+     - 90.0
+   * - ``out_ready``
+     - func
+     - 195.5
+     - 337.5
+     - 264.3
+     - 91.6
+     - 56.4
+     - 26.1
+   * - ``out_data``, ``out_valid``, ``out_first``, ``out_last``, ``out_exp`` (out)
+     - func
+     - 283.8
+     - 249.2
+     - 245.7
+     - 110.2
+     - 34.5
+     - 34.8
+   * - ``rst_n``
+     - func
+     - 200.4
+     - 332.6
+     - 339.2
+     - 16.7
+     - 48.0
+     - 23.2
+   * - ``scan_in``
+     - func
+     - 308.4
+     - 224.6
+     - 248.3
+     - 107.6
+     - 44.6
+     - 15.8
+   * - ``scan_out`` (out)
+     - func
+     - 393.8
+     - 139.2
+     - 245.9
+     - 110.0
+     - 72.2
+     - 50.4
+   * - ``scan_in``
+     - shift
+     - 4,218.7
+     - 1,781.3
+     - 248.3
+     - 3,751.7
+     - 43.7
+     - 15.8
+   * - ``scan_out`` (out)
+     - shift
+     - 4,300.5
+     - 1,699.5
+     - 245.9
+     - 3,754.1
+     - 70.7
+     - 50.4
+   * - ``scan_en``
+     - shift
+     - 4,397.4
+     - 1,602.6
+     - 861.2
+     - 3,138.8
+     - 120.5
+     - 43.4
+
+Six lane figures miss, all on the outside. Setup misses on ``wt_data``,
+``wt_addr`` and ``cfg_shift`` at lane 0 (18 ports, up to 59.4 ps), on
+``scan_in`` and ``scan_out`` in the functional mode at lanes 2 and 3 (9
+ports, up to 56.9 ps) and on ``scan_en`` in the shift mode at lane 2
+(442.8 ps). Hold misses at SS on ``seq_headroom0`` and ``seq_headroom1`` at
+lane 1 (3 ports, up to 10.6 ps). Every path through these ports meets setup
+and hold as a whole. The tightest inside figure is the lane's ``seq_start``,
+with 6.6 ps to spare, and the combine meets every budget on both sides.
+
 Precision and size
 ------------------
 

@@ -21,6 +21,7 @@ The routed layouts are read as they are. The flow is never started.
    make flat-timing                 every corner and mode, then PASS or FAIL for each
    make flat-slow-func              one corner in one mode (slow, typical, fast; func, shift)
    make flat-timing FLAT_LAYOUT_fre_top=/other/build/fre_top
+   make flat-partition-ports        each partition alone, slack at every port
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +118,15 @@ constraints:
 The two sides of each row add up to the flat slack through the port. A copy
 can therefore pass flat and still miss its budget on one side, where the
 other side has slack to spare.
+
+``make flat-partition-ports`` times each partition alone, from the same
+netlist and parasitics, under its own constraints at every corner in both
+modes. The slack at each port is then the inside margin as the partition's
+own sign-off sees it, with the port driven by the environment's cell rather
+than by the top's. It writes every port and the worst bit of each to
+``build/flat/partitions/LEVEL_CORNER_MODE/`` and judges nothing. The
+specification's tables of port budgets set these figures beside the outside
+margins of the flat runs.
 
 Reports
 -------
