@@ -21,6 +21,7 @@ The routed layouts are read as they are. The flow is never started.
    make flat-timing                 every corner and mode, then PASS or FAIL for each
    make flat-slow-func              one corner in one mode (slow, typical, fast; func, shift)
    make flat-timing FLAT_LAYOUT_fre_top=/other/build/fre_top
+   make flat-partition-ports        each partition alone, slack at every port
 
 .. list-table::
    :header-rows: 1
@@ -69,6 +70,10 @@ What a run judges
    * - port budgets of each partition copy, both sides of every port
      - the partitions' port constraints
      - every corner and mode
+   * - reference of the top's port budgets, the top register nearest the
+       mean clock arrival over the top's own registers
+     - within 1 ps of that mean
+     - every corner and mode
 
 The divider register makes ``clk_ctrl`` and taps the tree early on purpose.
 It is listed apart and left out of insertion and skew. A run also fails when
@@ -114,6 +119,15 @@ The two sides of each row add up to the flat slack through the port. A copy
 can therefore pass flat and still miss its budget on one side, where the
 other side has slack to spare.
 
+``make flat-partition-ports`` times each partition alone, from the same
+netlist and parasitics, under its own constraints at every corner in both
+modes. The slack at each port is then the inside margin as the partition's
+own sign-off sees it, with the port driven by the environment's cell rather
+than by the top's. It writes every port and the worst bit of each to
+``build/flat/partitions/LEVEL_CORNER_MODE/`` and judges nothing. The
+specification's tables of port budgets set these figures beside the outside
+margins of the flat runs.
+
 Reports
 -------
 
@@ -148,8 +162,14 @@ The SRAMs have only a typical view. The partitions' constraints derate them
 by 10%, and the top's constraints do not reach them, so the flat run sets the
 same derate itself.
 
-The top's port budgets take their reference from the register nearest the
-mean arrival of all registers of a clock. In the flat session those include
-the partitions' registers, where the top's sign-off counts only its own. The
-summary gives both means and the mean over the top's port registers, so the
-shift of the reference can be read off.
+The top's constraints take the reference of each port budget from
+``at_mean_arrival``, the register nearest the mean clock arrival of a clock's
+registers. The top's sign-off sees the partitions as macros, so its mean
+covers the top's own registers only, while in the flat session it would
+cover every partition register as well. While the flat run reads the
+constraints, it therefore replaces that procedure with one that makes the
+same choice over the top's own registers. The constraint files are read
+unchanged. The summary gives the reference of each clock with its arrival,
+the mean over the top's own registers, the mean over every register and the
+mean over the top's port registers, and the run fails when the reference
+lies more than 1 ps from the top's own mean.
