@@ -50,6 +50,81 @@ SDC that puts no driving cell on the clock port. A driving cell there would be
 counted into each arc of the model, and with several corners loaded each
 view would get the slow clock-to-output.
 
+Building the hand-off
+~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes every view of the table above from the routed
+databases in ``build/`` into ``build/handoff/``, one folder a kind. None of
+them is committed. It depends on the layout stages like any other target, so
+on a tree whose levels are already routed it reruns none of them and takes
+about four minutes, most of them for flat timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Files
+     - Source
+   * - ``gds/``
+     - ``LEVEL.gds``
+     - the flow's GDS of each level, the top's with both partitions' GDS
+       merged in
+   * - ``lef/``
+     - ``LEVEL.lef``
+     - the abstract script on each level's final database
+   * - ``lib/``
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+       (SS, TT, FF)
+     - one session a corner, the top with the partitions' views of the
+       same corner
+   * - ``netlist/``
+     - ``LEVEL.v``
+     - the routed DEF, without fill cells
+   * - ``spef/``
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - the extraction after fill
+   * - ``sdc/``
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the mode's constraints, read on the routed level and written out
+   * - ``reports/``
+     - clock-port latency of each partition at each corner, and the top's
+       clock tree and flat timing at SS and FF in both modes
+     - the routed views, ``make top-clock`` and ``make flat-timing``
+
+``MANIFEST.tsv`` lists each file with its view, level, corner or mode, the
+git commit of the sources (marked ``-dirty`` when tracked files were
+changed), its SHA-256 sum, its size and a short count of what it contains.
+Before writing it, ``scripts/handoff_manifest.py`` reads every file and
+stops the hand-off if one is missing or empty, if a Liberty view lacks the
+``clk`` pin or setup, hold and clock-to-output arcs, if the signal pins of a
+level's LEF, Liberty views and netlist differ in number, if a SPEF has no
+nets, if a netlist still holds fill cells, or if the top's GDS does not place
+four lanes and one combine with their own layouts.
+
+Some views need a word of explanation:
+
+* The kit has one set of extraction rules, so the three SPEF files of a
+  level hold the same extraction and have the same sum.
+* The TT views read the kit's TT cell libraries. The SRAMs have a typical
+  view only, which serves at every corner with the derates in the
+  constraints.
+* The constraints in ``constraints/`` source the sign-off helper and take
+  each port budget's reference register from the clock tree. The hand-off SDC
+  is the result on the routed level with SS and FF loaded, so it stands
+  alone. Sign-off picks the reference register at each corner apart. On the
+  lane's layout of run 010 that moved the worst functional setup slack at SS
+  by 0.3 ps.
+* The abstracts block each routing layer over the whole outline except for
+  windows at the signal pins. The top's supply pins are its M9 straps, which
+  lie under that blockage, as the partitions' M6 supply pins do in the
+  abstracts that the top was built with.
+* The SRAMs have no layout in the kit and stay empty cells in the GDS. Their
+  layouts must be merged in by the integration flow.
+* The flat timing reports carry their own verdict line. A run that fails,
+  as the hold and port budget runs listed among the design's open items do
+  today, is handed off with that verdict. A run that ends without a verdict
+  stops the hand-off.
+
 Clock and I/O timing
 --------------------
 
