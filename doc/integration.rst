@@ -112,8 +112,8 @@ Some views need a word of explanation:
   each port budget's reference register from the clock tree. The hand-off SDC
   is the result on the routed level with SS and FF loaded, so it stands
   alone. Sign-off picks the reference register at each corner apart. On the
-  lane's layout of run 010 that moved the worst functional setup slack at SS
-  by 0.3 ps.
+  layouts of run 010 that moved the worst functional setup slack at SS by
+  0.3 ps in the lane and 0.5 ps in the top.
 * The abstracts block each routing layer over the whole outline except for
   windows at the signal pins. The top's supply pins are its M9 straps, which
   lie under that blockage, as the partitions' M6 supply pins do in the
