@@ -95,9 +95,11 @@ partition registers that it talks to.
 Latency and skew
 ----------------
 
-The budget below is for SS (0.63 V, 100 C). The stage delays are estimates
-from the kit's buffer tables and wire resistance, and the figures of record
-come from the clock tree reports of the routed runs.
+The budget below is for SS (0.63 V, 100 C). It was set before layout, and
+its stage delays are estimates from the kit's buffer tables and wire
+resistance. The routed layouts' own figures are in Clock distribution as
+built. There the top's tree came out some 90 ps longer than this budget, and
+its insertion delay meets the limit with less than 1 ps to spare.
 
 .. list-table::
    :header-rows: 1
@@ -120,11 +122,12 @@ come from the clock tree reports of the routed runs.
      - about 505 ps
      - against the limit of 595 ps, a margin of about 90 ps
 
-The divider's clock pin taps the top's tree early, at about 280 ps. Its
-clock-to-output and the generated clock's buffer add about 80 ps and the
-control tree about three stages (140 ps), so the control flops see
-``clk_ctrl`` at about 500 ps. That is level with the core leaves that they
-exchange data with, and well under the limit of 714 ps on ``clk_ctrl``.
+The divider's clock pin taps the top's tree early, so that its
+clock-to-output, the generated clock's buffer, the mux and the control tree
+bring the control flops level with the core leaves that they exchange data
+with. In the layouts of commit eaaabd1 (run 011) the divider sees the clock at
+196 ps and the control flops at 516 ps on average, against 515 ps for the
+core flops at SS, well under the limit of 714 ps on ``clk_ctrl``.
 
 .. list-table::
    :header-rows: 1
@@ -164,6 +167,589 @@ a scan flop (about 80 ps), up to about 300 um of repeated wire (about
 100 ps late must be covered by the path's own minimum delay plus 8 ps, and the
 hold repair that this needs counts against the limit of 10% of cell area for
 hold buffers.
+
+Clock distribution as built
+---------------------------
+
+The figures here are those of the layouts of commit eaaabd1 (run 011), as
+``make clock-reports`` reports them. It times each level alone from its
+routed database and extracted parasitics, with the constraints of one mode
+and one corner loaded in each session, and writes its reports to
+``build/clock_reports/LEVEL/``. The target also runs ``make flat-timing`` on
+the same layouts, and the flat figures below come from that run. Short
+excerpts of both are committed under ``runs/clock``, and rerunning the
+target on new layouts rewrites them (``CLOCK_LAYOUT_LEVEL`` names another
+folder for a level). An arrival is the midpoint between the early and the
+late arrival of the rising edge, counted from the level's ``clk`` pin with
+the constraints' driving cell on it. That cell adds 12 to 14 ps at SS, so a partition alone reads
+later than the clock-port latency that its routed views hand to the top.
+
+Partition trees
+~~~~~~~~~~~~~~~
+
+Both partitions are built the same way. Four LVT ``BUFx12f`` pads stand
+between the clock port and the root of the register tree, which the tree
+builder grows from SLVT ``BUFx12f`` and ``BUFx16f`` buffers. The clock gates
+are ``ICGx1`` cells inside the tree. The SRAM leaves are SLVT ``BUFx16f``
+buffers, each behind up to three LVT ``BUFx4f`` pads.
+
+.. list-table:: Partition trees at SS, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - 
+     - ``fre_lane``
+     - ``fre_combine``
+   * - clock cells from the port to the sinks
+     - 128
+     - 166
+   * - by type
+     - ``BUFx12f_SL`` 80, ``BUFx16f_SL`` 31, ``ICGx1_R`` 7, ``BUFx4f_L`` 6,
+       ``BUFx12f_L`` 4
+     - ``BUFx16f_SL`` 68, ``BUFx12f_SL`` 55, ``ICGx1_R`` 36, ``BUFx12f_L`` 4,
+       ``BUFx4f_L`` 3
+   * - root of the register tree
+     - stage 5, 92.7 ps
+     - stage 5, 89.4 ps
+   * - clock gates
+     - stages 7 to 9
+     - stages 8 to 11
+   * - registers by stage
+     - 2,746 at 10, 923 at 11, 20 at 12
+     - 2,770 at 11, 741 at 12, 149 at 13
+   * - SRAM leaves
+     - 6 for 11 macros, stages 9 to 11
+     - 4 for 6 macros, stages 11 and 12
+
+A stage counts the clock cells from the port, the cell itself included. A
+leaf taps the ungated tree either directly or behind its pads:
+
+.. list-table:: SRAM clock pins at SS, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Level
+     - Macros
+     - Leaf and its tap
+     - Stage
+     - Arrival
+   * - ``fre_lane``
+     - tile banks 0 and 1, 2 and 3
+     - two leaves on one leaf net of the tree
+     - 9
+     - 270.0 to 273.2 ps
+   * - ``fre_lane``
+     - corner-turn banks 0 and 1
+     - one leaf behind one pad
+     - 10
+     - 270.7 to 271.2 ps
+   * - ``fre_lane``
+     - tile banks 4 and 5
+     - one leaf behind three pads
+     - 11
+     - 279.0 to 279.2 ps
+   * - ``fre_lane``
+     - tile banks 6 and 7
+     - one leaf on a net of the tree's third level
+     - 10
+     - 294.3 to 295.2 ps
+   * - ``fre_lane``
+     - weight table
+     - one leaf behind two pads
+     - 11
+     - 275.4 ps
+   * - ``fre_combine``
+     - accumulator banks 0 and 1, 2 and 3
+     - two leaves on one net of the tree
+     - 11
+     - 291.0 to 301.9 ps
+   * - ``fre_combine``
+     - corner-turn banks 0 and 1
+     - one leaf each, behind two pads and one
+     - 12 and 11
+     - 287.1 and 273.2 ps
+
+The lane's tile banks 6 and 7 come latest, 20 ps after the mean register,
+which the partition's 80 ps still covers.
+
+Top tree
+~~~~~~~~
+
+The ``clk`` pin feeds two trees. The spine runs from a root buffer under
+the pin down the lanes-combine channel and splits at the middle of the lane
+stack, and once more in each half, into the four ribs. The combine's branch
+leaves the middle of the spine through four pads. The rib drivers are sized
+and padded so that each partition's registers come level with the top's own.
+
+.. list-table:: Spine and ribs at SS, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Stage
+     - Output at
+   * - ``clock_spine_root``
+     - ``BUFx16f_SL``
+     - 1
+     - 31.7 ps
+   * - ``clock_spine_middle``
+     - ``BUFx16f_SL``
+     - 2
+     - 109.9 ps
+   * - ``clock_spine_south``, ``_north``
+     - ``BUFx16f_SL``
+     - 3
+     - 169.2 ps, 164.9 ps
+   * - ``clock_rib_u_lane0`` to ``_u_lane3``
+     - ``BUFx24_R``, ``BUFx12f_R``, ``BUFx10_L``, ``BUFx8_L``
+     - 4
+     - 220.6, 213.0, 206.5, 209.4 ps
+   * - ``clock_rib_u_combine``
+     - four ``BUFx12f_L`` pads, then ``BUFx16f_R``
+     - 3 to 7
+     - 227.2 ps
+
+The top's own registers are on the tree builder's tree, whose root stands
+behind nine ``BUFx12f_L`` pads (168 ps at SS). Its 4,479 core registers hang
+at stages 20 to 22 under 29 clock gates. Three gates whose registers came
+late on the trial route were moved to earlier nets: the tile parameters'
+shadow gate, behind three pads, and the receiver's assembly gate and the
+gate of its station 3.
+
+The divider's clock pin taps the pad chain after the seventh pad, behind two
+pads of its own. The control clock starts at the buffer after the divider
+(``u_ctrl_clock_buffer``), passes one buffer and the clock mux (331 ps at
+SS), and fans out in six more stages with 80 clock gates to its 762
+registers. The mux's test input, which carries ``clk`` to those registers in
+the shift mode, taps the core tree at stage 13 behind two pads.
+
+.. list-table:: Partition clock pins, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Pin
+     - Arrival SS
+     - Registers behind it SS
+     - Against the top's mean SS
+     - Arrival FF
+     - Against the top's mean FF
+   * - ``u_lane0/clk``
+     - 246.9 ps
+     - 260.8 ps
+     - -6.9 ps
+     - 184.5 ps
+     - +14.4 ps
+   * - ``u_lane1/clk``
+     - 240.6 ps
+     - 260.8 ps
+     - -13.2 ps
+     - 178.4 ps
+     - +8.3 ps
+   * - ``u_lane2/clk``
+     - 236.8 ps
+     - 260.8 ps
+     - -17.0 ps
+     - 177.5 ps
+     - +7.4 ps
+   * - ``u_lane3/clk``
+     - 234.7 ps
+     - 260.8 ps
+     - -19.1 ps
+     - 174.1 ps
+     - +4.0 ps
+   * - ``u_combine/clk``
+     - 231.0 ps
+     - 267.8 ps
+     - -15.8 ps
+     - 158.1 ps
+     - -3.7 ps
+
+The registers behind a pin are the clock-port latency of the partition's
+routed view (166.7 ps for the lane and 175.0 ps for the combine at FF). The
+spine is balanced at SS on the trial global route, and the routed pins come
+7 to 19 ps early at SS. At FF the lanes' registers come 4 to 14 ps after the
+top's. The spine and ribs are long wires behind large buffers, and their
+delay shrinks less from SS to FF than that of the top's register tree: a
+lane's pin sees the clock at FF after 75% of its time at SS, the top's
+registers after 65%.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Register arrivals in the functional mode, each level alone, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Level
+     - Sinks
+     - SS min / mean / max
+     - SS skew
+     - FF min / mean / max
+     - FF skew
+   * - ``fre_lane``
+     - 3,689 registers
+     - 265.1 / 275.2 / 298.8 ps
+     - 33.7 ps
+     - 162.1 / 172.9 / 199.5 ps
+     - 37.5 ps
+   * - ``fre_lane``
+     - 11 SRAM clock pins
+     - 270.0 / 277.4 / 295.2 ps
+     - 25.2 ps
+     - 180.7 / 187.0 / 200.0 ps
+     - 19.4 ps
+   * - ``fre_lane``
+     - both
+     -
+     - 33.7 ps
+     -
+     - 38.0 ps
+   * - ``fre_combine``
+     - 3,660 registers
+     - 274.9 / 279.6 / 300.9 ps
+     - 26.0 ps
+     - 175.3 / 180.3 / 201.7 ps
+     - 26.4 ps
+   * - ``fre_combine``
+     - 6 SRAM clock pins
+     - 273.2 / 291.0 / 301.9 ps
+     - 28.7 ps
+     - 184.3 / 198.4 / 209.1 ps
+     - 24.8 ps
+   * - ``fre_combine``
+     - both
+     -
+     - 28.7 ps
+     -
+     - 33.7 ps
+   * - ``fre_top``
+     - 4,479 ``clk_core`` registers
+     - 490.2 / 514.6 / 553.8 ps
+     - 63.6 ps
+     - 310.3 / 336.8 / 377.5 ps
+     - 67.2 ps
+   * - ``fre_top``
+     - 762 ``clk_ctrl`` registers
+     - 499.0 / 516.1 / 565.0 ps
+     - 66.0 ps
+     - 304.9 / 321.8 / 368.6 ps
+     - 63.7 ps
+
+The divider is left out of the top's rows. In the shift mode the partitions
+read the same figures on ``clk_shift``. The top's 5,242 registers read
+516.3 ps on average at SS and up to 575.8 ps, and the divider, which the
+shift mode clocks like any other register, is among them at 195.7 ps.
+
+Each partition keeps well inside its 80 ps, SRAM clock pins included. The
+limits on insertion and on skew across the hierarchy are judged by flat
+timing, which times the whole die from ``clk``:
+
+.. list-table:: Flat timing in the functional mode, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - SS
+     - TT
+     - FF
+   * - insertion, ``clk_core`` (latest late arrival)
+     - 595 ps at SS
+     - 594.1 ps
+     - 471.7 ps
+     - 412.0 ps
+   * - insertion, ``clk_ctrl``
+     - 714 ps at SS
+     - 606.9 ps
+     - 469.6 ps
+     - 394.1 ps
+   * - skew across the hierarchy
+     - 100 ps
+     - 74.8 ps
+     - 69.0 ps
+     - 82.0 ps
+   * - skew in a lane copy, in the combine
+     - 80 ps
+     - 33.7 ps, 28.6 ps
+     -
+     -
+
+``clk_core`` insertion meets its limit by 0.9 ps. The tree has little room
+left for another pad or a longer spine.
+
+Port registers
+~~~~~~~~~~~~~~
+
+The port registers of the top are the registers that an input reaches and
+those that drive an output, found from the ports by fanout and fanin in
+the functional mode (``scan_en`` and ``test_mode`` are held there and reach
+nothing). Their budgets count from the mean arrival of all registers of the
+clock, and each must lie within 44 ps (5% of the period) of it.
+
+.. list-table:: Port registers of the top alone, functional mode, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS range
+     - SS worst off the mean
+     - FF range
+     - FF worst off the mean
+   * - ``clk_core``
+     - 273
+     - 499.5 to 552.0 ps
+     - 37.4 ps
+     - 327.3 to 375.7 ps
+     - 38.9 ps
+   * - ``clk_ctrl``
+     - 101
+     - 499.0 to 509.8 ps
+     - 17.1 ps
+     - 317.1 to 321.5 ps
+     - 4.6 ps
+
+The worst ``clk_core`` port register is ``u_tile_params.shift_vectors[103]``
+at both corners. Sign-off's clocks group read 44.7 ps at FF at
+``u_output.tile_sent`` on the run 010 layout, 0.3 ps over the limit, against
+a mean of 352.4 ps where this report has 336.8 ps. The report does not
+reproduce that figure. The sign-off figure is the one of record, and it is
+listed as open.
+
+Clock power
+~~~~~~~~~~~
+
+The sign-off power check runs the testbench's workload on the routed
+netlist with its parasitics. Its clock figure is the power of the clock
+network's cells, and the registers count under the sequential figure.
+
+.. list-table:: Power on the workload, sign-off power check (``--only power``) on the layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Level
+     - Clock tree
+     - Registers
+     - SRAMs
+     - Total
+   * - ``fre_lane``
+     - 1.82 mW
+     - 4.64 mW
+     - 51.49 mW
+     - 63.17 mW
+   * - ``fre_combine``
+     - 0.83 mW
+     - 1.20 mW
+     - 26.32 mW
+     - 29.56 mW
+
+The SRAMs' power is what their Liberty states, so the totals are estimates,
+as sign-off notes. The clock tree takes about 3% of each partition's power.
+
+Hold closure
+------------
+
+Hold is checked with 8 ps of uncertainty and the 5% early and late derates,
+and it binds at FF. The flow repairs it at both corners three times: after
+the clock tree and on the global routes with a margin of 15 ps, and on the
+extracted routes wherever less than 5 ps is left. The layout constraints
+leave ``scan_en`` free, so the shift paths are repaired together with the
+functional ones. The top's repair may use the kit's delay cells
+(``HB1xp67`` to ``HB4xp67``, RVT) as well as buffers. An end that repair
+gives up on, because it needs more delay than one round adds, gets a chain
+of ``BUFx2`` cells from the clock stage (none was needed in run 011). The
+divider's data loads sit behind a buffer of their own, since repair puts no
+delay on a net that also carries a clock.
+
+.. list-table:: Worst hold slack, each level alone, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Level
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+     - worst end at FF
+   * - ``fre_lane``
+     - 36.2 ps
+     - 14.3 ps
+     - 36.2 ps
+     - 14.3 ps
+     - scan input of ``u_accumulator.stage3_sums[114]``
+   * - ``fre_combine``
+     - 27.6 ps
+     - 13.3 ps
+     - 27.6 ps
+     - 13.3 ps
+     - scan input of ``u_inverse`` stage 0 delay line
+   * - ``fre_top``
+     - 41.6 ps
+     - 13.9 ps
+     - 41.6 ps
+     - 13.9 ps
+     - scan input of ``u_output.g_entry[0].entry_beat[35]``
+
+Every class of end keeps more than 10 ps at FF. In the top the narrowest
+after the scan chains are the sequencer (14.9 ps) and the port paths
+(20.7 ps in func, 18.7 ps in shift). Sign-off read +12.8 ps, +13.0 ps and
++9.3 ps on the run 010 layouts.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The reports count the cells that repair names ``hold<N>``, and in the top
+also the divider's ``clock_path_data`` buffers and any ``hold_chain``. Each
+buffer is followed through logic to the ends that it reaches, at most 64 of
+them, and takes the class of most of those ends. An end on a scan input
+(``SI``, or a partition's ``scan_in``) belongs to the scan chains. An end
+that an input port reaches, and an output port, belong to the port paths.
+Any other end takes the module in the first part of its instance name. In
+the top these are grouped as stations (receiver, channel and output),
+sequencer, register file (registers, status and weight commit), tile
+parameters, clock and reset, and partition pins (an input of a lane or of
+the combine). Areas are the Liberty areas, and a share is taken of the
+level's standard cells without taps and fill, as the 10% target counts it.
+
+.. list-table:: Hold buffers by class, share of the level's cell area, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Class
+     - ``fre_lane``
+     - ``fre_combine``
+     - ``fre_top``
+   * - scan chains
+     - 386, 0.93%
+     - 286, 0.76%
+     - 3,740, 7.37%
+   * - port paths
+     - 31, 0.08%
+     - 7, 0.02%
+     - 25, 0.05%
+   * - tile parameters
+     -
+     -
+     - 2,281, 5.00%
+   * - sequencer
+     -
+     -
+     - 1,165, 2.06%
+   * - stations
+     -
+     -
+     - 929, 1.98%
+   * - register file
+     -
+     -
+     - 664, 1.34%
+   * - partition pins
+     -
+     -
+     - 222, 0.37%
+   * - clock and reset
+     -
+     -
+     - 9, 0.02%
+   * - lane modules
+     - rotator 741, 1.98%; accumulator 241, 0.62%; schedule 220, 0.58%;
+       corner turn 141, 0.31%; tile banks 10; transform 1
+     -
+     -
+   * - combine modules
+     -
+     - accumulate 1,067, 3.21%; inverse 53, 0.13%; output 1
+     -
+   * - all
+     - 1,771, 155.8 um2, 4.52%
+     - 1,414, 123.0 um2, 4.13%
+     - 9,035, 632.7 um2, 18.19%
+
+The top's cells are 4,534 ``HB1xp67``, 2,475 ``HB2xp67``, 1,286
+``HB3xp67``, 733 ``HB4xp67`` and 7 ``BUFx2``. By ninths of the die, 41% of
+them stand in the northern ninth of the middle third, over lanes 2 and 3,
+and 19% in the central one. That third of the die's width holds the lanes'
+``cfg_shift`` pins and some of their ``seq`` pins on their north edges. The stations' buffers
+sit in the western and eastern ninths of the middle row, by the input
+stream's pins and by the combine, and the register file's in the north-east
+ninth under the AXI4-Lite pins. In the lane, 689 of the rotator's 741 stand
+in the north-east ninth by the weight table. In the combine, half of the
+accumulator's are in the south-west ninth.
+
+What limits the top
+~~~~~~~~~~~~~~~~~~~
+
+The top misses the target of 10% of its own cell area by a wide margin, and
+what limits it is the clock tree that its registers share. The top's
+registers hang on a tree of some 515 ps at SS (337 ps at FF), behind 29
+clock gates on the core clock and 80 on the control clock. A hold check
+between registers on different gated branches pays the 5% derate on both
+parts of the clock paths that are not shared, which begin at or above the
+gates, on top of the spread of the branches themselves (67 ps over the
+top's core registers at FF). The scan chains and the shift copies of the
+tile parameters and the sequencer cross such branches by design, and they
+take 14.4 of the 18.2 points. The
+partitions' registers sit under trees of about 275 ps at SS with fewer
+gates, and they need 4.1% and 4.5%.
+
+Run 010 started from buffers alone and tried three changes, each on a
+layout of its own:
+
+.. list-table:: Attempts on the top's hold buffers (run 010)
+   :header-rows: 1
+
+   * - Change
+     - Hold buffers
+     - Share
+     - Kept
+   * - repair with ``BUFx2`` and larger buffers only
+     - 12,728
+     - about 25%
+     - no
+   * - the kit's delay cells allowed for the top's hold repair
+     - 9,098
+     - 18.3%
+     - yes
+   * - every gated branch of both clocks brought to its clock's mean on the
+       trial global route
+     - 8,357
+     - not recorded
+     - no: the control registers came 70 ps after the core's, flat skew
+       across the hierarchy 135.9 ps and insertion 597.1 ps
+   * - only the late branches of the core clock moved to earlier tree nets
+     - 9,032
+     - 18.2%
+     - yes
+
+The share stays open. The scan chains, stitched by location, are the largest
+class, and chains that keep to one gated branch where they can would need
+fewer buffers. That was not tried.
+
+Margins for flat timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition is timed alone against its port budgets, and in flat timing it
+sees its clock through the spine and its pins' neighbours through the top.
+Hold inside a copy can then read a few ps worse than the partition alone.
+The 15 ps that repair aims at leave each partition 13 to 14 ps of hold slack
+at FF, as the table above shows, and that is the margin it keeps for flat
+timing.
+
+.. list-table:: Flat timing at FF, worst hold slack by level, layouts of commit eaaabd1 (run 011)
+   :header-rows: 1
+
+   * - Level
+     - func
+     - shift
+   * - top
+     - -5.6 ps (31 ends, ``m_axis_tdata``)
+     - -4.9 ps (22 ends)
+   * - each lane copy
+     - 14.3 ps
+     - 14.3 ps
+   * - combine
+     - 13.3 ps
+     - 13.3 ps
+
+Flat timing takes none of the partitions' margin: every copy reads what the
+partition reads alone. It misses hold at the top's ``m_axis_tdata``
+outputs, whose budget counts from the mean arrival of every register. In
+the flat session that mean includes the partitions' registers, which come
+later than the top's at FF (347.7 ps against 336.8 ps), so the outputs' hold
+requirement moves later by about 11 ps. The port budget check of flat timing
+also misses hold outside ``u_lane1``'s ``seq_headroom1`` ports by 10.6 ps
+(3 ports). Both are listed as open.
 
 SRAM read
 ---------
@@ -259,17 +845,21 @@ arrival grows from FF to SS, and a fixed delay in the parent's tree will not
 match it at all corners. The parent's tree should instead be balanced against
 the engine's port registers.
 
-.. list-table::
+.. list-table:: Mean clock arrival at the top's port registers, from flat timing of the layouts of commit eaaabd1 (run 011)
    :header-rows: 1
 
    * - Corner
-     - Mean clock arrival at the top's port registers
+     - ``clk_core``, 273 registers
+     - ``clk_ctrl``, 101 registers
    * - SS
-     - about 480 ps (estimate from the budget above)
+     - 518.3 ps
+     - 506.6 ps
    * - TT
-     - to be filled from the top's flat timing run
+     - 402.7 ps
+     - 385.8 ps
    * - FF
-     - to be filled from the top's flat timing run
+     - 341.8 ps
+     - 319.8 ps
 
 ``ctrl_phase`` is timed on ``clk_core`` from the same reference. Its budget is
 not among the specification's limits, and the top's constraints give it the
