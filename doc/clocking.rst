@@ -523,7 +523,7 @@ network's cells, and the registers count under the sequential figure.
    * - Level
      - Clock tree
      - Registers
-     - SRAMs
+     - SRAMs or partitions
      - Total
    * - ``fre_lane``
      - 1.82 mW
@@ -535,9 +535,19 @@ network's cells, and the registers count under the sequential figure.
      - 1.20 mW
      - 26.32 mW
      - 29.56 mW
+   * - ``fre_top``, its own cells
+     - 2.63 mW
+     - 1.41 mW
+     - not counted
+     - 5.08 mW
 
 The SRAMs' power is what their Liberty states, so the totals are estimates,
 as sign-off notes. The clock tree takes about 3% of each partition's power.
+In the top it takes half of the top's own 5.08 mW. Its trees have 607
+cells for 5,241 registers, where the lane's has 128 for 3,700 sinks, and the
+spine and ribs drive some 570 um of wire to each lane. The partitions' power
+was not counted in the top's run (its whole sign-off in run 010 gave
+287.3 mW with them).
 
 Hold closure
 ------------
