@@ -1732,6 +1732,29 @@ module fre_tb;
     checked($sformatf("%0d unmapped addresses read 0 with SLVERR, writes answer SLVERR and change nothing",
                       unmapped.size()));
 
+    // writes to other words leave the shift vectors alone, whichever element
+    // the low five bits of their word address name
+    for (int e = 0; e < 32; e++) begin
+      write_reg(REG_SHIFT + 12'(4 * e), 32'(16'h3C00 ^ 16'(e * 16'h0211)), done);
+    end
+    for (int e = 0; e < 32; e++) begin
+      axi_write(12'h180 + 12'(4 * e), ~shadow_value(REG_SHIFT + 12'(4 * e)), 4'hF, response, done);
+      if (!done || response !== RESP_SLVERR) begin
+        fail($sformatf("write to unmapped 0x%03h: completed %0d, response %0d", 12'h180 + 12'(4 * e), done,
+                       response));
+      end
+    end
+    write_reg(REG_CTRL, 32'h0, done);
+    write_reg(REG_PARAM, 32'h0000_0305, done);
+    for (int k = 0; k < 4; k++) begin
+      write_reg(REG_WT_DATA + 12'(4 * k), random32(), done);
+    end
+    for (int e = 0; e < 32; e++) begin
+      expect_reg(REG_SHIFT + 12'(4 * e), shadow_value(REG_SHIFT + 12'(4 * e)),
+                 $sformatf("SHIFT%0d after writes to other words", e));
+    end
+    checked("writes to CTRL, PARAM, WT_DATA0..3 and to unmapped words 0x180 to 0x1FC leave every shift vector unchanged");
+
     // a read and a write of one register taken in the same cycle
     same_edge = 0;
     for (int trial = 0; trial < 8; trial++) begin
@@ -2329,6 +2352,8 @@ module fre_tb;
     int cut_odd;
     int last_zero;
     int no_last;
+    int cut_at_end;
+    int one_beat;
     bit taken;
     bit done;
     logic [1:0] response;
@@ -2338,10 +2363,16 @@ module fre_tb;
     cut_odd = make_tile(0, 32'h7001, 1, 3, 777);
     last_zero = make_tile(0, 32'h7002, 1, 1, 0);
     no_last = make_tile(0, 32'h7003, 2, 2, 0);
+    cut_at_end = make_tile(0, 32'h7004, 1, 3, 2047);
+    one_beat = make_tile(0, 32'h7005, 1, 1, 0);
     for (int t = 0; t < case_tiles; t++) begin
       tiles.push_back(t);
       if (t == 0) begin
         tiles.push_back(cut_long);
+      end
+      if (t == 1) begin
+        tiles.push_back(cut_at_end);
+        tiles.push_back(one_beat);
       end
       if (t == 4) begin
         tiles.push_back(last_zero);
@@ -2359,6 +2390,7 @@ module fre_tb;
     checked($sformatf("%0d bad tiles (TLAST early, TLAST missing, cut by a first beat; N from 0 to 4094) dropped and counted",
                       drops_expected));
     checked("a tile cut after 500 pixels at REPEATS 1, and one cut in the middle of a pixel; later tiles correct");
+    checked("a tile cut in place of its last beat by a one-beat tile with TUSER and TLAST: both dropped, nothing sent");
 
     // DROPPED stops at 0xFFFF: a tile cut after 777 beats, then 65,540 first beats in a row
     tiles = '{cut_odd};
