@@ -81,6 +81,35 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the top-level testbench with checks bound to the macros and clock gates, in
+# shift mode and idle windows
+[[extra_bench]]
+top = "fre_checked_tb"
+files = [
+  "rtl/fre_channel.sv",
+  "rtl/fre_clock_mux.sv",
+  "rtl/fre_clock_reset.sv",
+  "rtl/fre_lane.sv",
+  "rtl/fre_lane_accumulator.sv",
+  "rtl/fre_lane_corner_turn.sv",
+  "rtl/fre_lane_rotator.sv",
+  "rtl/fre_lane_schedule.sv",
+  "rtl/fre_lane_tile_banks.sv",
+  "rtl/fre_lane_transform.sv",
+  "rtl/fre_output.sv",
+  "rtl/fre_receiver.sv",
+  "rtl/fre_registers.sv",
+  "rtl/fre_sequencer.sv",
+  "rtl/fre_status.sv",
+  "rtl/fre_sync.sv",
+  "rtl/fre_tile_params.sv",
+  "rtl/fre_top.sv",
+  "rtl/fre_weight_commit.sv",
+  "tb/fre_tb.sv",
+  "tests/fre_checked_tb.sv",
+]
+plusargs = ["+test=shift_mode"]
+
 # scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -86,6 +86,39 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# the top-level testbench with checks bound to the macros and clock gates, in
+# shift mode and idle windows
+[[extra_bench]]
+top = "fre_checked_tb"
+files = [
+  "rtl/fre_channel.sv",
+  "rtl/fre_clock_mux.sv",
+  "rtl/fre_clock_reset.sv",
+  "rtl/fre_combine.sv",
+  "rtl/fre_combine_accumulate.sv",
+  "rtl/fre_combine_inverse.sv",
+  "rtl/fre_combine_output.sv",
+  "rtl/fre_output.sv",
+  "rtl/fre_receiver.sv",
+  "rtl/fre_registers.sv",
+  "rtl/fre_sequencer.sv",
+  "rtl/fre_sram_256x64.sv",
+  "rtl/fre_status.sv",
+  "rtl/fre_sync.sv",
+  "rtl/fre_tile_params.sv",
+  "rtl/fre_top.sv",
+  "rtl/fre_weight_commit.sv",
+  "tb/fre_tb.sv",
+  "tests/fre_checked_tb.sv",
+]
+plusargs = ["+test=shift_mode"]
+
+# the lane alone, with a start held from the last column pass of a period
+[[extra_bench]]
+top = "fre_lane_start_tb"
+files = ["tests/fre_lane_start_tb.sv"]
+plusargs = ["+test=start"]
+
 # scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

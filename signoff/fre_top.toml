@@ -125,6 +125,13 @@ what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "the registers are 32-bit words on a byte address, and the interface specification ignores address bits 1:0"
 
+# the top-level testbench with checks bound to the macros and clock gates, in
+# shift mode and idle windows
+[[extra_bench]]
+top = "fre_checked_tb"
+files = ["tb/fre_tb.sv", "tests/fre_checked_tb.sv"]
+plusargs = ["+test=shift_mode"]
+
 # scan
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]

@@ -13,6 +13,7 @@ module fre_tb;
   localparam int FIRST_BEAT_GUARD = 16;
   localparam int BEAT_TIMEOUT = 60000;
   localparam int OUTPUT_SILENCE_LIMIT = 3 * PERIOD_CYCLES;
+  localparam int SHIFT_MODE_CYCLES = 24000;
   localparam logic [71:0] EXPECT_EMPTY = {8'hA5, 64'hDEAD_BEEF_0BAD_F00D};
 
   // register map
@@ -67,6 +68,8 @@ module fre_tb;
   logic s_axil_rready;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
+  // windows in which every clock gate and macro must be idle, for checks bound in by another bench
+  bit engine_idle = 1'b0;
   logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
 
@@ -1580,6 +1583,55 @@ module fre_tb;
     checked("a tile whose last beat arrives during a drain comes out after it");
   endtask
 
+  // The engine has been idle for a while: no stream, no register traffic.
+  task automatic idle_window(input string when);
+    wait_idle(when);
+    wait_cycles(256);
+    engine_idle = 1'b1;
+    wait_cycles(512);
+    engine_idle = 1'b0;
+    checked($sformatf("idle window of 512 cycles %s", when));
+  endtask
+
+  // A core reset of the shortest length in a column pass, then shift mode
+  // with a tile in the lanes and the combine. What the design sends in shift
+  // mode is not judged, and a reset follows it. The weights are not loaded
+  // again, as neither reset nor shift mode may change an SRAM.
+  task automatic run_shift_mode();
+    int tiles[$];
+    start_run("reset", 1'b1);
+    require_tiles(3);
+    idle_window("after reset and weight loading");
+
+    tiles = '{0};
+    stream_tiles(tiles, 1'b0);
+    wait_cycles(4000);
+    apply_reset(1'b1, 1'b0, 8);
+    idle_window("after a core reset of 8 cycles in the first column pass of a tile");
+
+    tiles = '{1};
+    stream_tiles(tiles, 1'b0);
+    wait_cycles(1000);
+    outputs_judged = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int i = 0; i < SHIFT_MODE_CYCLES; i++) begin
+      scan_in = {random32(), random32()};
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    apply_reset(1'b1, 1'b1, 16);
+    checked($sformatf("%0d cycles of shift mode from 1,000 cycles after a tile's last beat", SHIFT_MODE_CYCLES));
+
+    tiles = '{2};
+    stream_tiles(tiles, 1'b0);
+    final_checks(1'b1);
+    checked("the tile after shift mode and a reset is correct with the weights loaded before them");
+    idle_window("after a tile");
+  endtask
+
   task automatic run_backpressure();
     int tiles[$];
     start_run("reset", 1'b1);
@@ -2457,7 +2509,8 @@ module fre_tb;
     @(negedge clk);
     -> run_event;
     wait_cycles(2);
-    if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random")) begin
+    if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random"
+          || name == "shift_mode")) begin
       fail($sformatf("unknown run %s", name));
       finish_run();
     end
@@ -2560,6 +2613,15 @@ module fre_tb;
     if (run_name == "framing") begin
       watchdog_cycles = 400000;
       run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin : shift_mode_process
+    @(run_event);
+    if (run_name == "shift_mode") begin
+      watchdog_cycles = 200000;
+      run_shift_mode();
       finish_run();
     end
   end
