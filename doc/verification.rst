@@ -198,7 +198,9 @@ Runs
      - reset
      - reset value of every register, strobes on every byte, reserved bits,
        address bits 1:0, read-only registers, SLVERR on 15 unmapped
-       addresses, a read and a write of one register taken in one cycle,
+       addresses, shift vectors unchanged by writes to CTRL, PARAM, WT_DATA
+       and to 32 unmapped words whose low address bits name every element,
+       a read and a write of one register taken in one cycle,
        DROPPED counting and clearing, weight words spoilt and rewritten
        before a tile that starts in the cycle after the commit, SLVERR for
        WT_COMMIT during input, period and held output, and the STATUS bits
@@ -222,7 +224,8 @@ Runs
    * - ``framing``
      - framing
      - every framing code with N from 0 to 4094, a tile cut after 500 pixels
-       at REPEATS 1 and one cut inside a pixel: no output from a dropped tile,
+       at REPEATS 1, one cut inside a pixel and one cut in place of its last
+       beat by a one-beat tile (TUSER and TLAST): no output from a dropped tile,
        DROPPED counts every drop and stops at 0xFFFF after 65,540 one-beat
        tiles, and every good tile after them is correct
    * - ``params``
@@ -249,76 +252,270 @@ loaded again after a core reset, and ports quiet from the eighth cycle of a
 reset rather than from its first. With ENABLE 0 the bench accepts a tile that
 is held at its first beat as well as one that is taken and discarded.
 
+Checks on the macros and clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Some faults change nothing at the ports, such as a clock gate that stays open
+or an SRAM that is enabled when nobody reads it. The module ``fre_checked_tb``
+(``tests/fre_checked_tb.sv``) holds the same testbench as ``bench`` and binds
+checks to the SRAM macro models and to the clock gate cell. Macros and kit
+cells are the only instances that keep their module and their names in the
+flattened netlists that the sign-off command simulates, so the checks work on
+the RTL and on every mutant. The bench tells them when test mode is on and
+when the engine is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Instances
+     - Rule
+   * - SRAM idle in test mode
+     - every macro
+     - chip enable low while ``test_mode`` is high
+   * - SRAM idle
+     - every macro
+     - chip enable low in every idle window
+   * - clock gates closed
+     - every clock gate but the status copy gate, which opens in every other
+       cycle by design
+     - enable low in every idle window
+   * - corner-turn writes
+     - both banks of each lane's corner turn
+     - at most one write in any four cycles, since four row outputs make a
+       word
+
+The checks act in one run, ``+test=shift_mode``. It loads the weights, waits
+for STATUS 0 and 256 more cycles, and keeps an idle window of 512 cycles. It
+then sends a tile, resets the core for 8 cycles 4,000 cycles after the tile's
+last beat, while the lanes read their corner turns for the tile's first column
+pass, and keeps a second idle window. A second tile follows, and 1,000 cycles
+after its last beat ``test_mode`` and ``scan_en`` rise for 24,000 cycles with
+random ``scan_in``, which covers the rest of its period, the drain and the
+combine's inverse transform. What the engine sends in that time is not
+judged. After a reset of both domains a
+third tile must match the model with the weights loaded at the start, and a
+last idle window follows.
+
+The lane has a bench of its own, ``fre_lane_start_tb``
+(``tests/fre_lane_start_tb.sv``), which drives one ``fre_lane`` without data.
+It starts a first period and sends the next start 300 cycles into the output
+of the seventh column pass, which the lane's start rule allows. Every column
+pass must then send 1,024 bins and begin 2,048 cycles after the one before,
+over nine passes.
+
+Both run as extra benches of the sign-off configurations (``[[extra_bench]]``
+in the ``signoff`` folder): the checked run at all three levels, the lane
+bench at the lane. Extra benches count for the coverage and mutant groups but
+not at a release, and the bench group does not run them.
+
 Results
 ~~~~~~~
 
 All twelve runs pass under the sign-off command's design and bench groups on
 ``fre_top`` at commit c539de7, where Verilator builds the bench with random
 initial values and a time unit of 1 ns. The workload run gives
-``tile_cycles`` 16,384, and the runs take about 25 s together on one core.
+``tile_cycles`` 16,384, and the runs took about 25 s together on one core.
 The ``reset_length`` run first failed: after a core reset alone of 8 cycles
 the AXI4-Lite readies were still high in its eighth cycle, because the core
 reset reached the control domain through a synchroniser that its derived
 clock does not need. The control domain now takes it directly.
 
+On commits 8abcc89 (top) and 1908e66 (lane and combine) the same groups
+pass at all three levels. The twelve runs took 40.8 s together at the top,
+39.9 s at the lane and 43.3 s at the combine (the figure
+``rtl_simulation_s``), on a machine shared with other runs (load average near
+11 during the top's run). Two of the three are over the 40 s at which the
+sign-off command notes that the gate-level and mutant groups slow down.
+The additions of commit e4c70c3 cost little of that: run one after the other
+on the same machine at a load average near 5, the twelve runs took 31.7 s of
+processor time before them and 32.3 s after. The ``shift_mode`` run takes
+about 3 s more in the mutant and coverage groups.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
-The sign-off command's coverage group passes on ``fre_top`` (90% of lines
-and branches reached). Its mutant group passes with 26 of 30 mutants caught
-over all modules and 18 of 20 in control logic. The first mutant run caught
-24 of 30; of its survivors, one read a tile bank only through the macro's
-held output and one wrote on W alone. The macro models now change their
-output in every idle cycle, as the macro's output is not defined then, and
-the registers run writes with AW and W up to three control cycles apart.
-Both mutants are caught since.
+The sign-off command's coverage group passes at every level. On commit
+1908e66 the design's own bench alone reaches these shares of the RTL, and the
+extra benches add nothing that shows at one decimal.
 
-The same bench tests the lane and the combine in place, and their mutant
-groups pass too (sign-off runs of the routed partitions, runs/signoff/). The
-survivors of the last runs at the three levels, each of which we found no
-test at the ports to reach, are listed as weaknesses of the bench:
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+   * - ``fre_top``
+     - 99.7%
+     - 98.9%
+   * - ``fre_lane``
+     - 100.0%
+     - 98.8%
+   * - ``fre_combine``
+     - 99.5%
+     - 98.3%
+
+The first mutant run of the top caught 24 of 30; of its survivors, one read a
+tile bank only through the macro's held output and one wrote on W alone. The
+macro models now change their output in every idle cycle, as the macro's
+output is not defined then, and the registers run writes with AW and W up to
+three control cycles apart. Both mutants have been caught since.
+
+The same bench tests the lane and the combine in place. At each level the
+mutant group draws 30 mutants over all modules and 20 more in control logic,
+and passes when at least 26 and 14 of them are caught. The figures below come
+from the sign-off command's mutant group (``signoff run signoff/LEVEL.toml
+--only mutants -j 3``). Those before are from run 010 (``runs/signoff/``),
+whose RTL and testbench equal those of commit eaaabd1. Those after are from
+commit 8abcc89 for the top and 1908e66 for the lane and the combine, which
+hold the same testbench and extra benches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All, run 010
+     - Control, run 010
+     - All, now
+     - Control, now
+     - Now, design's bench alone
+   * - ``fre_top``
+     - 27 of 30
+     - 17 of 20
+     - 30 of 30
+     - 19 of 20
+     - 27 and 19
+   * - ``fre_lane``
+     - 28 of 30
+     - 19 of 20
+     - 28 of 30
+     - 20 of 20
+     - 28 and 19
+   * - ``fre_combine``
+     - 28 of 30
+     - 18 of 20
+     - 30 of 30
+     - 19 of 20
+     - 28 and 18
+
+The last column counts only what the twelve runs of ``fre_tb`` catch, which
+is what binds at a release, since extra benches do not count there.
+
+Each of the survivors listed before now has a test or a proof, or stays
+listed with its reason. Each new test was seen to fail on its mutant, applied
+by hand to a copy of the RTL outside the repository and simulated with the
+test's bench, and the mutant runs above catch the ones that were drawn again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Where it survived
+     - What catches it now
+   * - ``valid1`` stuck at 1 in the combine's ``pipe_busy``
+     - top, run 010
+     - ``shift_mode``: the accumulator's data gate enable is high in the
+       first idle window (caught, mutant 9 at the top)
+   * - combine: ``in1_valid`` stuck at 1 in the accumulator's clock enable
+     - combine, run 010
+     - ``shift_mode``: the same data gate enable in the first idle window
+   * - combine: a write enable stuck at 1 in accumulator bank 0's chip enable
+     - combine, run 010
+     - ``shift_mode``: bank 0's chip enable is high in the first idle window
+   * - ``row_index[1:0] == 3`` stuck at 1 in the lane's corner-turn write
+     - top (lane 2), run 010
+     - ``shift_mode``: the corner-turn bank is written in consecutive cycles
+       during the first tile (caught, mutant 19 at the top)
+   * - ``~test_mode`` stuck at 1 in a 256x64 wrapper
+     - top (bank 0) and combine (bank 1), run 010
+     - ``shift_mode``: the inverse corner-turn bank's chip enable is high in
+       test mode (caught, mutant 20 at the top)
+   * - ``write_is_shift`` stuck at 1 in the byte enables of SHIFT10
+     - top, run 010
+     - ``registers``: SHIFT10 reads back the low byte last written to
+       WT_DATA2 (caught, mutant 107 at the top)
+   * - TUSER ignored in the receiver's ``continue_beat``
+     - top, run 010
+     - ``framing``: the tile cut in place of its last beat by a one-beat tile
+       is taken as good, and its output puts every later tile out of step
+       with the model (caught, mutant 108 at the top)
+   * - lane: the running check dropped from the schedule's ``begin_period``
+     - lane, run 010
+     - ``fre_lane_start_tb``: the seventh column pass stops after 384 bins
+       and the next begins 1,408 cycles after it
+   * - the reset of the receiver's ``tile_done`` lost
+     - top, run 010 and now
+     - a proof, below
+   * - ``fft_valid`` stuck at 1 in the rotator's valid
+     - top, in a draw before run 010
+     - nothing at the ports, see below
+   * - lane: bit 7 of the constant part of the select in the transform's
+       ``row_sum`` inverted
+     - lane, run 010
+     - nothing, see below
+   * - lane: the corner turn's ``row_done`` inverted
+     - lane, run 010
+     - nothing, see below
+   * - combine: ``valid4`` stuck at 1 in the peak update
+     - combine, run 010
+     - nothing, see below
+
+The receiver's ``tile_done`` takes ``good_end`` in every cycle when its reset
+is lost. Its readers, the sequencer and the status unit, take it only when
+their own reset is high, and their reset registers load the same value as the
+receiver's. The proof builds a receiver with the register twice, as written and
+without the reset, and shows by k-induction that the two agree whenever the
+reset is high, given that a reset lasts at least two edges (the
+specification's shortest is 8 cycles). A reset of one edge would let a tile
+whose last beat is taken at that edge start a period after the reset.
+
+.. code-block:: text
+
+   sh tests/equivalence/tile_done.sh
+   SBY [/tmp/fre_tile_done_proof/proof] summary: successful proof by k-induction.
+   SBY [/tmp/fre_tile_done_proof/proof] DONE (PASS, rc=0)
+
+With the second register following ``taken`` instead of ``good_end``, the same
+script fails at step 11 (``DONE (FAIL, rc=2)``).
+
+The remaining survivors are weaknesses that no test here reaches:
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why it survives
-   * - ``valid1`` stuck at 1 in the combine's ``pipe_busy``
-     - it only keeps a clock gate open longer
-   * - ``row_index[1:0] == 3`` stuck at 1 in the lane's corner-turn write
-     - each partly filled word is written early and then again whole, into
-       the bank that the column pass does not read
-   * - ``~test_mode`` stuck at 1 in a 256x64 wrapper
-     - the bench never raises ``test_mode``, so the SRAMs' idle hold in test
-       mode is untested
-   * - ``fft_valid`` stuck at 1 in the rotator's valid
-     - the transform's column tag is low whenever its output is not valid
-   * - the reset of the receiver's ``tile_done`` lost
-     - the register follows ``good_end`` in every cycle, which is low in reset
-   * - ``write_is_shift`` stuck at 1 in the register file's byte enables
-       of the shift registers (run 010, top)
-     - not analysed yet; a weakness of the bench until a test reaches it
-   * - TUSER ignored in the receiver's ``continue_beat``
-     - the extra pixel that it sends on a cut tile lands in the dropped set,
-       which the next tile's first repeat overwrites
-   * - lane: bit 7 of the constant part of the select in the transform's
-       ``row_sum`` inverted
-     - the select then points past the 128-bit word, whose value is
-       undefined, and synthesis of the mutant is free to keep the old one
-   * - lane: the corner turn's ``row_done`` inverted
-     - the norm register then follows the running OR in every cycle, which
-       holds its final value from the end of the row pass until the column
-       pass has read it
-   * - lane: the running check dropped from the schedule's ``begin_period``
-     - the top's sequencer raises ``seq_start`` only after a period or in its
-       last cycle, so a start never finds the lane in mid-period
-   * - combine: ``in1_valid`` stuck at 1 in the accumulator's clock enable
-     - it only keeps a clock gate open longer, as the four lanes' valids rise
-       together
+   * - lane: bit 7 of the select constant in ``row_sum``
+     - The mutant's select points past the 128-bit word, which is undefined
+       in Verilog and in Yosys. Verilator keeps only the 7 index bits that
+       the word needs, so its simulation of the mutant equals the original
+       (seen in a separate Verilator test of the same select), and no bench
+       can tell them apart. By the language's rules the select gives X, which
+       a four-state simulator would show; none was run on the mutant.
+   * - lane: ``row_done`` inverted
+     - The norm register of the row pass's bank then follows the running OR
+       in every cycle. A column pass reads the other bank, and a drain reads
+       the same bank only after the OR has settled, so the value read is
+       always the final one. Only a period without ``seq_first`` after a
+       reset would read a norm that the row pass has not written, and the
+       specification requires ``seq_first`` there. No proof was made, as it
+       would need the lane's schedule, transform and corner turn together.
    * - combine: ``valid4`` stuck at 1 in the peak update
-     - outside valid cycles the write data and bin hold the last valid
-       values, so the OR takes the same magnitude again
-   * - combine: a write enable stuck at 1 in an accumulator bank's chip
-       enable
-     - the extra cycles are reads, and every reader samples the bank in the
-       cycle after its own request
+     - Outside valid cycles the write data and bin hold or run on for the
+       three cycles of the pipeline tail, and the peak is taken in the cycle
+       after bin 1023 of element 7, before the tail can change it. Only a gap
+       inside a column pass could change the peak, and the lanes send every
+       pass as 1,024 bins in consecutive cycles. No proof was made.
+   * - ``fft_valid`` stuck at 1 in the rotator's valid
+     - Not drawn in run 010 or now. The transform's tag pipeline has no reset,
+       so after a reset of 8 cycles in a column pass, or from the power-up
+       state, column tags reach the rotator as spurious bins when the next
+       period starts. With the RTL's own assertions, as when the lane is the
+       mutated level, the combine's hazard check fails in ``core_reset`` and
+       ``shift_mode``. At the top the mutant runs have no RTL assertions, and
+       without them ``core_reset``, ``reset_length`` and ``shift_mode`` pass
+       on the mutant. As far as we can see, the spurious bins go to the
+       accumulator set that the next tile's element 0 overwrites, and a
+       spurious tile would need the reset within about 40 cycles after the
+       last read of an element-7 pass, which the bench cannot time from the
+       ports.
