@@ -332,6 +332,14 @@ on the same machine at a load average near 5, the twelve runs took 31.7 s of
 processor time before them and 32.3 s after. The ``shift_mode`` run takes
 about 3 s more in the mutant and coverage groups.
 
+In the simulator, with ``fre_top`` started from random two-state values, the
+``registers``, ``framing`` and ``shift_mode`` runs and the lane's start bench
+pass; the other runs were not repeated there. From an all-X start every run
+of the bench, before these changes as well, fails the quiet check of its first
+reset, because ``clk_ctrl`` and the AXI4-Lite outputs are unknown until that
+reset has acted (see the specification's Resets section). The lane's start
+bench passes from an all-X start.
+
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
 
