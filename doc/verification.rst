@@ -427,9 +427,11 @@ test's bench, and the mutant runs above catch the ones that were drawn again.
    * - combine: ``in1_valid`` stuck at 1 in the accumulator's clock enable
      - combine, run 010
      - ``shift_mode``: the same data gate enable in the first idle window
+       (caught, mutant 8 at the combine)
    * - combine: a write enable stuck at 1 in accumulator bank 0's chip enable
      - combine, run 010
      - ``shift_mode``: bank 0's chip enable is high in the first idle window
+       (caught, mutant 99 at the combine)
    * - ``row_index[1:0] == 3`` stuck at 1 in the lane's corner-turn write
      - top (lane 2), run 010
      - ``shift_mode``: the corner-turn bank is written in consecutive cycles
@@ -437,7 +439,7 @@ test's bench, and the mutant runs above catch the ones that were drawn again.
    * - ``~test_mode`` stuck at 1 in a 256x64 wrapper
      - top (bank 0) and combine (bank 1), run 010
      - ``shift_mode``: the inverse corner-turn bank's chip enable is high in
-       test mode (caught, mutant 20 at the top)
+       test mode (caught, mutant 20 at the top and 7 at the combine)
    * - ``write_is_shift`` stuck at 1 in the byte enables of SHIFT10
      - top, run 010
      - ``registers``: SHIFT10 reads back the low byte last written to
@@ -450,7 +452,8 @@ test's bench, and the mutant runs above catch the ones that were drawn again.
    * - lane: the running check dropped from the schedule's ``begin_period``
      - lane, run 010
      - ``fre_lane_start_tb``: the seventh column pass stops after 384 bins
-       and the next begins 1,408 cycles after it
+       and the next begins 1,408 cycles after it (caught, mutant 107 at the
+       lane)
    * - the reset of the receiver's ``tile_done`` lost
      - top, run 010 and now
      - a proof, below
