@@ -13,6 +13,7 @@ module fre_tb;
   localparam int FIRST_BEAT_GUARD = 16;
   localparam int BEAT_TIMEOUT = 60000;
   localparam int OUTPUT_SILENCE_LIMIT = 3 * PERIOD_CYCLES;
+  localparam int SHIFT_MODE_CYCLES = 24000;
   localparam logic [71:0] EXPECT_EMPTY = {8'hA5, 64'hDEAD_BEEF_0BAD_F00D};
 
   // register map
@@ -67,6 +68,8 @@ module fre_tb;
   logic s_axil_rready;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
+  // windows in which every clock gate and macro must be idle, for checks bound in by another bench
+  bit engine_idle = 1'b0;
   logic [TOP_SCAN_CHAINS-1:0] scan_in = '0;
   logic [TOP_SCAN_CHAINS-1:0] scan_out;
 
@@ -1580,6 +1583,55 @@ module fre_tb;
     checked("a tile whose last beat arrives during a drain comes out after it");
   endtask
 
+  // The engine has been idle for a while: no stream, no register traffic.
+  task automatic idle_window(input string when);
+    wait_idle(when);
+    wait_cycles(256);
+    engine_idle = 1'b1;
+    wait_cycles(512);
+    engine_idle = 1'b0;
+    checked($sformatf("idle window of 512 cycles %s", when));
+  endtask
+
+  // A core reset of the shortest length in a column pass, then shift mode
+  // with a tile in the lanes and the combine. What the design sends in shift
+  // mode is not judged, and a reset follows it. The weights are not loaded
+  // again, as neither reset nor shift mode may change an SRAM.
+  task automatic run_shift_mode();
+    int tiles[$];
+    start_run("reset", 1'b1);
+    require_tiles(3);
+    idle_window("after reset and weight loading");
+
+    tiles = '{0};
+    stream_tiles(tiles, 1'b0);
+    wait_cycles(4000);
+    apply_reset(1'b1, 1'b0, 8);
+    idle_window("after a core reset of 8 cycles in the first column pass of a tile");
+
+    tiles = '{1};
+    stream_tiles(tiles, 1'b0);
+    wait_cycles(1000);
+    outputs_judged = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    for (int i = 0; i < SHIFT_MODE_CYCLES; i++) begin
+      scan_in = {random32(), random32()};
+      @(negedge clk);
+    end
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    apply_reset(1'b1, 1'b1, 16);
+    checked($sformatf("%0d cycles of shift mode from 1,000 cycles after a tile's last beat", SHIFT_MODE_CYCLES));
+
+    tiles = '{2};
+    stream_tiles(tiles, 1'b0);
+    final_checks(1'b1);
+    checked("the tile after shift mode and a reset is correct with the weights loaded before them");
+    idle_window("after a tile");
+  endtask
+
   task automatic run_backpressure();
     int tiles[$];
     start_run("reset", 1'b1);
@@ -1731,6 +1783,29 @@ module fre_tb;
     expect_reg(REG_DROPPED, 32'h0, "DROPPED after unmapped writes");
     checked($sformatf("%0d unmapped addresses read 0 with SLVERR, writes answer SLVERR and change nothing",
                       unmapped.size()));
+
+    // writes to other words leave the shift vectors alone, whichever element
+    // the low five bits of their word address name
+    for (int e = 0; e < 32; e++) begin
+      write_reg(REG_SHIFT + 12'(4 * e), 32'(16'h3C00 ^ 16'(e * 16'h0211)), done);
+    end
+    for (int e = 0; e < 32; e++) begin
+      axi_write(12'h180 + 12'(4 * e), ~shadow_value(REG_SHIFT + 12'(4 * e)), 4'hF, response, done);
+      if (!done || response !== RESP_SLVERR) begin
+        fail($sformatf("write to unmapped 0x%03h: completed %0d, response %0d", 12'h180 + 12'(4 * e), done,
+                       response));
+      end
+    end
+    write_reg(REG_CTRL, 32'h0, done);
+    write_reg(REG_PARAM, 32'h0000_0305, done);
+    for (int k = 0; k < 4; k++) begin
+      write_reg(REG_WT_DATA + 12'(4 * k), random32(), done);
+    end
+    for (int e = 0; e < 32; e++) begin
+      expect_reg(REG_SHIFT + 12'(4 * e), shadow_value(REG_SHIFT + 12'(4 * e)),
+                 $sformatf("SHIFT%0d after writes to other words", e));
+    end
+    checked("writes to CTRL, PARAM, WT_DATA0..3 and to unmapped words 0x180 to 0x1FC leave every shift vector unchanged");
 
     // a read and a write of one register taken in the same cycle
     same_edge = 0;
@@ -2329,6 +2404,8 @@ module fre_tb;
     int cut_odd;
     int last_zero;
     int no_last;
+    int cut_at_end;
+    int one_beat;
     bit taken;
     bit done;
     logic [1:0] response;
@@ -2338,10 +2415,16 @@ module fre_tb;
     cut_odd = make_tile(0, 32'h7001, 1, 3, 777);
     last_zero = make_tile(0, 32'h7002, 1, 1, 0);
     no_last = make_tile(0, 32'h7003, 2, 2, 0);
+    cut_at_end = make_tile(0, 32'h7004, 1, 3, 2047);
+    one_beat = make_tile(0, 32'h7005, 1, 1, 0);
     for (int t = 0; t < case_tiles; t++) begin
       tiles.push_back(t);
       if (t == 0) begin
         tiles.push_back(cut_long);
+      end
+      if (t == 1) begin
+        tiles.push_back(cut_at_end);
+        tiles.push_back(one_beat);
       end
       if (t == 4) begin
         tiles.push_back(last_zero);
@@ -2359,6 +2442,7 @@ module fre_tb;
     checked($sformatf("%0d bad tiles (TLAST early, TLAST missing, cut by a first beat; N from 0 to 4094) dropped and counted",
                       drops_expected));
     checked("a tile cut after 500 pixels at REPEATS 1, and one cut in the middle of a pixel; later tiles correct");
+    checked("a tile cut in place of its last beat by a one-beat tile with TUSER and TLAST: both dropped, nothing sent");
 
     // DROPPED stops at 0xFFFF: a tile cut after 777 beats, then 65,540 first beats in a row
     tiles = '{cut_odd};
@@ -2425,7 +2509,8 @@ module fre_tb;
     @(negedge clk);
     -> run_event;
     wait_cycles(2);
-    if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random")) begin
+    if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random"
+          || name == "shift_mode")) begin
       fail($sformatf("unknown run %s", name));
       finish_run();
     end
@@ -2528,6 +2613,15 @@ module fre_tb;
     if (run_name == "framing") begin
       watchdog_cycles = 400000;
       run_framing();
+      finish_run();
+    end
+  end
+
+  initial begin : shift_mode_process
+    @(run_event);
+    if (run_name == "shift_mode") begin
+      watchdog_cycles = 200000;
+      run_shift_mode();
       finish_run();
     end
   end
