@@ -253,6 +253,13 @@ The strips are sized for routing, not for area. The top's 10,000 cells take
 about 1,700 um2 (estimate), well inside the 29,000 um2 of the east column and
 the two strips.
 
+A clock gate whose enable an input port drives through logic alone is held
+in a region within 20 um of the pins on that port's edge. Its enable has only
+the port's inside budget, and the gate sees its clock ahead of its
+registers, so the wire from the port must stay short. The set gates of the
+tile parameters, enabled from ``s_axis_tuser[0]``, otherwise went to the
+lanes-combine channel beside their registers and missed setup (run 011).
+
 The lane outputs cross the channel through one station each. Lane 1 faces the
 combine's band almost directly, while lane 3 is the longest crossing, about
 250 um of channel that its station splits into two runs of about 125 um.
@@ -386,20 +393,50 @@ The cells' current adds to this and is taken from the power run on the
 workload activity. Inside a partition, M1 and M2 rails follow the rows, M5
 straps (0.12 um wide) cross the macros' M4 supply straps three times a macro,
 and M6 straps (0.288 um wide) connect them, both at a pitch of 5.4 um. The M6
-straps are the partition's supply pins. The top lands M7 straps on each
-partition M6 strap at most 20 um apart, with M8 and M9 above. The parent feeds
-the M9 straps, and we assume one feed point a rail every 50 um along each
-strap.
+straps are the partition's supply pins.
 
-The top's M7 straps are 0.544 um wide at a pitch of 10.8 um for each rail,
-M8 straps 2 um wide at 10.8 um and M9 straps 2 um wide at 21.6 um; 2 um is
-the kit's widest wire on M8 and M9. Sign-off's drop analysis takes 0.401
-ohm a square on all three layers. The channel between the lanes and the
-combine, which holds the clock spine, gets one more M7 pair at 322.56 um,
-since its rows end 9 um from the regular pair and the cells there are dense
-(the combine's input registers and the spine's buffers). With 1.6 um straps
-on M8 and M9 at 21.6 um the top dropped 2.84% at the lanes' pins; with this
-grid it drops 0.60% (run 010).
+The parent feeds the top's M9 straps at a fixed lattice that stands for its
+bumps: one feed point a rail every 50 um along the M9 straps at
+x = 7.92 + 21.6k um (VDD) and x = 4.32 + 21.6k um (VSS), 220 a rail.
+scripts/power_sources.py writes these points into the top's sign-off
+configuration and fails if a lattice column has no strap of its net. More
+straps lower the grid's resistance but bring no feed point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch a rail
+     - Where
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - over the top's rows, with single pairs at 322.56 um (spine channel)
+       and 418.32 um (east edge)
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - over the partitions, landing on their M6 straps
+   * - M8
+     - 2 um
+     - 6.0 um
+     - the whole die, at the kit's least spacing for a 2 um wire
+   * - M9
+     - 2 um
+     - 10.8 um
+     - the whole die; every other strap carries the feed points
+
+Sign-off's drop analysis takes 0.401 ohm a square on M7 to M9, and most of
+the top's drop lies in these three layers. With M7 every 10.8 um, M8 every
+10.8 um and M9 every 21.6 um, sign-off read 1.72% on VDD and 1.80% on VSS
+against the top's 1.5% (run 010), the worst at the lanes' pins and in the
+west strip. The flow's own drop analysis (``make top-ir``) reads what
+sign-off reads: the same feed points, resistances and partition power, in the
+same solver. It compared the candidate grids on the placed top (run 011);
+denser M7 over the partitions, M8 at 6 um and M9 at 10.8 um together took
+the lanes' pins from 12.6 mV to 6.8 mV on VSS. The figures of record are the
+IR checks of the sign-off runs in runs/signoff/.
 
 Most of a partition's drop is along its M6 straps between two M7 landings.
 Over a lane's macro row the macros draw 0.83 uA/um2, and with a VDD strap

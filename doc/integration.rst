@@ -264,8 +264,11 @@ Power
 -----
 
 The engine has one supply, VDD and VSS, with no power domains. Its supply pins
-are the top's M9 straps, and the parent feeds them at bumps that we take as
-one feed point a rail every 50 um along each strap. The engine's own static
+are the top's M9 straps, and the parent feeds them at bumps that we take as a
+fixed lattice of feed points: every 50 um along the M9 straps at
+x = 7.92 + 21.6k um (VDD) and x = 4.32 + 21.6k um (VSS), 220 a rail. The
+lattice stands for the parent's bumps, so it stays as it is whatever straps
+the top's grid has between those columns. The engine's own static
 drop is budgeted at 2% of the supply from those points (0.5% inside a
 partition and 1.5% in the top, derived in :doc:`floorplan`). The parent's drop
 up to the feed points is outside that budget.

@@ -130,6 +130,9 @@ set clock_layers M2-M6
 
 # flops that may not end a scan chain, by instance name
 set scan_not_last ""
+# least distance in um between the centres of two pins on one edge, a track
+# of the pin layers
+set pin_clearance 0.1
 
 # effort of the placed-stage repair, and whether it closes every end within
 # reach when the worst one cannot meet

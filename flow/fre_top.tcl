@@ -38,6 +38,9 @@ set macro_places {
 # is centred on the die height, the output level with the combine's band, the
 # AXI4-Lite over the east column north of the combine, scan under the lanes.
 set clock_port clk
+# ports whose registers are no port registers: the clock, the resets, which
+# are synchronised, and the test controls that the functional mode holds
+set non_data_ports {clk core_rst_n ctrl_rst_n scan_en test_mode}
 set clock_x 319.788
 set pin_regions {
   {left   250 310 {s_axis_*}}
@@ -51,34 +54,50 @@ set pin_layer_vertical M7
 
 # power grid
 
-# The top's grid lies on M7 to M9 over the rails of its own rows. M7 straps land
-# on every M6 strap of the partitions at a pitch of 10.8 um, inside the 20 um
-# that the partitions' drop allows, and the parent feeds the M9 straps. The cut
-# pitches keep the V6 and V8 arrays of pdngen at the deck's spacing.
-# M8 and M9 carry no signals. Sign-off reads 0.4 ohm a square on them, and
-# with straps of 1.6 um the drop from the feed points to the lanes' pins came
-# to 2.8% (run 010). They are now as wide as the kit allows (2 um), and M8
-# has one strap of each net every 10.8 um.
+# The top's grid lies on M7 to M9 over the rails of its own rows, and the
+# parent feeds the M9 straps at the specification's lattice of feed points.
+# M7 straps land on the partitions' M6 straps, every 10.8 um over the top's
+# rows and every 5.4 um over the partitions, where the top has few signals.
+# M8 and M9 carry no signals and are as wide as the kit allows (2 um), M8 at
+# its least spacing for that width. The cut pitches keep the V6 and V8 arrays
+# of pdngen at the deck's spacing. Sign-off reads 0.4 ohm a square on M7 to
+# M9; with M7 every 10.8 um, M8 every 10.8 um and M9 every 21.6 um the
+# partitions' pins dropped 12.6 mV on VSS against the top's 10.5 mV, and with
+# this grid the flow's drop analysis reads 6.8 mV there (run 011).
 set grid_pin_layer M9
 set grid_straps {
   {M7 0.544 0.544 10.8 2.16}
-  {M8 2.0 3.4 10.8 4.32}
-  {M9 2.0 1.6 21.6 4.32}
+  {M8 2.0 1.0 6.0 4.32}
+  {M9 2.0 1.6 10.8 4.32}
 }
-# The channel between the lanes and the combine, which holds the clock spine,
-# has only the M7 pair at 315.4 um over its rows, which end at 324.6 um; the
-# cells at the far end of those rails (the combine's input registers, the
-# spine's buffers) dropped 11 mV (run 010). A pair of its own lies near the
-# rows' east end.
+# Single pairs where rows end far from the regular ones: in the channel
+# between the lanes and the combine, which holds the clock spine, near the
+# rows' east end, and at the die's east edge, where the output stage's port
+# buffers and registers dropped 9.1 mV on VSS 6 um from the last pair.
 set extra_straps {
   {M7 0.544 0.544 322.56}
+  {M7 0.544 0.544 418.32}
 }
 set grid_connects {{M1 M2} {M2 M7 0.078} {M7 M8} {M8 M9 0.114}}
 set macro_grid_cells {fre_lane fre_combine}
-set macro_grid_connects {{M6 M7 0.078}}
+# The partitions' own M7 straps replace the regular ones over them, and a
+# halo would cut the regular straps short of the first row beside them.
+set macro_grid_halo 0
+set macro_grid_straps {
+  {M7 0.544 0.544 5.4 4.536}
+}
+set macro_grid_connects {{M6 M7 0.078} {M7 M8}}
 
 # The kit gives M8 and M9 no resistance; these are its extraction rules' values.
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# drop analysis
+# The flow's own check of the grid at the typical corner's supply. Feed
+# points are squares as wide as an M9 strap, and M8 and M9 take M7's sheet
+# resistance, which is the kit's only figure above M6.
+set ir_supply 0.7
+set ir_source_size 2.0
+set ir_upper_layers {M8 M9}
 
 # global placement
 
@@ -87,6 +106,9 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # of the channel above lane 2 left the router 1,264 violations there, so
 # they are spread a little wider.
 set place_density 0.45
+# side of the square beside an input pin that holds a clock gate whose
+# enable the port drives (global_place.tcl)
+set port_gate_region 40.0
 
 # placement
 

@@ -40,7 +40,17 @@ foreach entry $grid_connects {
   connect core $entry
 }
 
-define_pdn_grid -name macros -macro -cells $macro_grid_cells -voltage_domains CORE -halo $macro_halo
+if {![info exists macro_grid_halo]} {
+  set macro_grid_halo $macro_halo
+}
+define_pdn_grid -name macros -macro -cells $macro_grid_cells -voltage_domains CORE -halo $macro_grid_halo
+# straps over the macros alone, as {layer width spacing pitch offset}
+if {[info exists macro_grid_straps]} {
+  foreach strap $macro_grid_straps {
+    lassign $strap layer width spacing pitch offset
+    add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+  }
+}
 foreach entry $macro_grid_connects {
   connect macros $entry
 }

@@ -57,6 +57,41 @@ proc port_net {bterm} {
 }
 
 set by_x [lsort -real -index 1 $flops]
+# The nearest x, in microns, at which a pin on the south edge keeps off every
+# other pin there, moving by the pin pitch. A chain's pin placed by location
+# once landed on scan_en's, which global routing refuses.
+proc free_south_x {x own} {
+  set die [[block] getDieArea]
+  set taken {}
+  foreach bterm [[block] getBTerms] {
+    if {$bterm eq $own} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] == [$die yMin]} {
+          lappend taken [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+  }
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + $step * $::pin_pitch}] [expr {$x - $step * $::pin_pitch}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($other - $candidate) < $::pin_clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no free pin position on the south edge near $x um"
+}
+
 set out [open $reports/scan_chains.txt w]
 set ties {}
 for {set index 0} {$index < $chains} {incr index} {
@@ -84,15 +119,15 @@ for {set index 0} {$index < $chains} {incr index} {
     }
   }
 
-  # pins under the strip
+  # pins under the strip, clear of the south edge's others
   set west [lindex $strip 0 1]
   set east [lindex $strip end 1]
   set scan_in [[block] findBTerm "scan_in\[$chain\]"]
   set scan_out [[block] findBTerm "scan_out\[$chain\]"]
   place_pin -pin_name [$scan_in getName] -layer $pin_layer_vertical \
-    -location [list [expr {$west + 0.35 * ($east - $west)}] 0] -force_to_die_boundary
+    -location [list [free_south_x [expr {$west + 0.35 * ($east - $west)}] $scan_in] 0] -force_to_die_boundary
   place_pin -pin_name [$scan_out getName] -layer $pin_layer_vertical \
-    -location [list [expr {$west + 0.65 * ($east - $west)}] 0] -force_to_die_boundary
+    -location [list [free_south_x [expr {$west + 0.65 * ($east - $west)}] $scan_out] 0] -force_to_die_boundary
 
   # links
   set previous [port_net $scan_in]

@@ -42,12 +42,18 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# registers that take or give port data, by clock pin name
+# Registers that take or give port data, by clock pin name: those that an
+# input reaches and those that drive an output, the clock, the resets and the
+# test controls that the functional mode holds left out
 proc port_register_pins {} {
   set pins {}
-  set inputs [get_ports {s_axis_* m_axis_tready s_axil_*}]
-  set outputs [get_ports {m_axis_t* s_axis_tready s_axil_*ready s_axil_b* s_axil_r* ctrl_phase}]
-  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $::non_data_ports} {
+      lappend inputs $port
+    }
+  }
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
     set cell [get_cells -of_objects $pin]
     set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
     if {$clock_pin ne ""} {

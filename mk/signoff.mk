@@ -2,23 +2,32 @@
 # the project's own scripts for what sign-off does not measure
 
 SIGNOFF_JOBS ?= 6
+SIGNOFF_RECORD ?= --record
 SIGNOFF_DIR := $(BUILD)/signoff
 
-.PHONY: signoff signoff-layout signoff-runs signoff-checks \
+.PHONY: signoff signoff-layout signoff-runs signoff-checks signoff-partitions \
   signoff-fre_lane signoff-fre_combine signoff-fre_top
 
 signoff-layout:
-	$(MAKE) --no-print-directory lane-gds combine-gds
+	$(MAKE) --no-print-directory -j 2 lane-gds combine-gds
 	$(MAKE) --no-print-directory lane-routed-views combine-routed-views
 	$(MAKE) --no-print-directory top-gds
 
-# one whole run a level, partitions first, since the top reads their verdicts
+# One whole run a level, recorded in runs/signoff.csv, with its console
+# output beside the run's folder. The partitions run side by side and before
+# the top, which reads their verdicts and power.
 $(foreach level,$(LEVELS),signoff-$(level)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR)/$*
+	@mkdir -p $(SIGNOFF_DIR)/console
+	{ $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_DIR)/$*; \
+	  echo $$? > $(SIGNOFF_DIR)/console/$*.status; } | tee $(SIGNOFF_DIR)/console/$*.txt
+	@exit $$(cat $(SIGNOFF_DIR)/console/$*.status)
+
+signoff-partitions:
+	$(MAKE) --no-print-directory -k -j 2 signoff-fre_lane signoff-fre_combine
 
 # Every run and script goes ahead after a failure, so that one call names
 # every miss; the target fails if any of them failed.
-SIGNOFF_STEPS := signoff-fre_lane signoff-fre_combine signoff-fre_top \
+SIGNOFF_STEPS := signoff-partitions signoff-fre_top \
   targets-lane targets-combine targets-top xprop scan-sim flat-timing top-clock
 
 signoff-runs:

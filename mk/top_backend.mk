@@ -50,6 +50,23 @@ $(TOP_DIR)/clock/$(1)_$(2).txt: private export CLOCK_PORT_LATENCY = $(TOP_PORT_L
 endef
 $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(eval $(call top_clock_rule,$(mode),$(corner)))))
 
+# Static drop of each supply net at the feed points of the sign-off
+# configuration, with the partitions at their own runs' power, in OpenROAD
+# (tools/README.rst says why). A grid is judged on the placed top
+# (IR_STAGE=3_place) before it is routed; each net takes some 12 minutes.
+IR_STAGE ?= 6_final
+IR_NETS := VDD VSS
+define ir_drop_rule
+$(TOP_DIR)/ir/$(IR_STAGE)_$(1).txt: $(TOP_DIR)/$(IR_STAGE).def flow/ir_drop.tcl flow/fre_top.tcl signoff/fre_top.power.toml \
+  runs/signoff.csv $(TOP_ROUTED_LEFS) $(call top_views,typical) FORCE
+	@mkdir -p $$(@D)
+	$$(call run_stage,env INPUT=$$< OUTPUT=$$@ NET=$(1) BLOCK_LEFS="$(TOP_ROUTED_LEFS)" \
+	  LIB_FILES="$(LIB_FILES_typical) $(call top_views,typical)" SDC=$(CONSTRAINTS)/fre_top.func.sdc \
+	  POWER_SOURCES=signoff/fre_top.power.toml SIGNOFF_FIGURES=runs/signoff.csv \
+	  $(OPENROAD) -no_splash -threads 1 -exit flow/ir_drop.tcl,ir_drop_$(IR_STAGE)_$(1))
+endef
+$(foreach net,$(IR_NETS),$(eval $(call ir_drop_rule,$(net))))
+
 # GDS: the routed DEF with the kit's cells and the partitions' own GDS
 TOP_BLOCK_GDS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
 
@@ -66,11 +83,13 @@ $(TOP_PICTURE): $(TOP_DIR)/6_final.def flow/routed_picture.tcl $(BLOCK_LEFS_fre_
 	  $(OPENROAD) -no_splash -exit flow/routed_picture.tcl > $(TOP_DIR)/logs/doc_picture_routed.log 2>&1 && [ -f $@ ] || \
 	  { tail -n 20 $(TOP_DIR)/logs/doc_picture_routed.log; exit 1; }
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-clock top-routed-picture
+.PHONY: top-cts top-grt top-route top-final top-gds top-clock top-ir top-routed-picture
 top-cts: $(TOP_DIR)/4_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
+top-ir: $(foreach net,$(IR_NETS),$(TOP_DIR)/ir/$(IR_STAGE)_$(net).txt)
+	@cat $^
 top-clock: $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(TOP_DIR)/clock/$(mode)_$(corner).txt))
 top-routed-picture: $(TOP_PICTURE)

@@ -1,0 +1,143 @@
+Run 011: clean build, the top's grid, port skew and the set gates
+====================================================================
+
+Run 011 rebuilt every level from a clean checkout with an empty build folder
+and then worked on the two misses of run 010's top sign-off: static IR drop
+and port skew. Candidate grids were judged on the placed top with the flow's
+own drop analysis, and each layout change was built to GDS before the whole
+sign-off runs of the final layout.
+
+Clean build
+-----------
+
+The first clean build stopped in the top's clock stage, which read the
+partitions' typical clock-port latency while its rule named only the slow
+and fast views (fixed in 19162ce). The next one finished, but its top
+differed from run 010's (setup +1.1 ps and 9,408 hold buffers, against
++21.9 ps and 9,032): a clean build placed the top on the partitions' placed
+views, while an incremental one read the routed views that a later rule had
+copied over them. The top now reads the routed views in every stage and
+nothing is copied (131ec95); a clean build then gives run 010's top exactly.
+
+Drop analysis in the flow
+-------------------------
+
+Sign-off's ``ir`` group counts the partitions at the power of their own runs
+only in a whole run (with ``--only`` it counts the top's own 5.1 mW). The
+flow's own analysis now reads what sign-off reads: the feed points of the
+sign-off configuration, the kit's resistances with 0.401 ohm a square on M7
+to M9, and each partition at its run's power (63.2 mW a lane, 29.6 mW the
+combine). Run in the router, it read 3.1 mV at u_lane2's VSS pins on run
+010's layout, where sign-off had read 12.6 mV; run in OpenROAD it read
+12.59 mV and 1.80%, as sign-off did. ``make top-ir`` therefore runs it in
+OpenROAD (tools/README.rst), about 12 minutes a net.
+
+The feed points are kept as a fixed lattice in the specification and in
+scripts/power_sources.py: 220 a rail, every 50 um along the M9 straps at
+x = 7.92 + 21.6k um (VDD) and 4.32 + 21.6k um (VSS). Straps added between
+those columns bring no feed point.
+
+Grids compared on the placed top (worst drop of each net, flow analysis with
+the timer's default activity for the top's own cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid above M6
+     - VDD lanes
+     - VDD top cells
+     - VSS lanes
+     - VSS top cells
+   * - run 010: M7 10.8 um, M8 10.8 um, M9 21.6 um
+     - 10.78 mV
+     - 9.14 mV
+     - 12.59 mV
+     - 10.42 mV
+   * - M9 at 10.8 um
+     - 10.36 mV
+     - 8.91 mV
+     - 12.02 mV
+     - 10.21 mV
+   * - M7 at 5.4 um over the partitions (macro grid, halo 1.08 um)
+     - 9.96 mV
+     - 8.68 mV
+     - 10.17 mV
+     - 236 mV (a row cut off)
+   * - the same with M9 at 10.8 um
+     - 9.56 mV
+     - 8.29 mV
+     - 9.63 mV
+     - 236 mV (a row cut off)
+   * - the same with no halo
+     - 9.55 mV
+     - 8.44 mV
+     - 9.62 mV
+     - 9.32 mV
+   * - M7 at 5.4 um everywhere, M9 at 10.8 um
+     - 8.06 mV
+     - 6.63 mV
+     - 9.36 mV
+     - 6.78 mV
+   * - M7 at 5.4 um over the partitions, M8 at 6.0 um, M9 at 10.8 um
+     - 6.82 mV
+     - 7.17 mV
+     - 6.79 mV
+     - 9.11 mV
+   * - M7 at 5.4 um everywhere, M8 at 6.0 um, M9 at 10.8 um
+     - 4.83 mV
+     - 5.72 mV
+     - 6.65 mV
+     - 6.23 mV
+
+The macro grid's halo of 1.08 um cut the regular M7 straps short of the
+first row beside a lane, whose VSS rail was then fed from afar (236 mV on
+one repair buffer); with no halo the straps reach it. The chosen grid is the
+seventh row, which leaves the top's channels as they were for its signal
+routes, with one more M7 pair at the die's east edge, where the output
+stage's port buffers dropped 9.1 mV on VSS 6 um from the last pair. M8 at
+6.0 um keeps the kit's least spacing (1 um) for a 2 um wire. Figures of the
+routed top and of sign-off are at the end.
+
+Port skew
+---------
+
+Sign-off failed run 010's top on one port register at FF: u_output.tile_sent
+44.7 ps after the mean against 44.4 ps (5% of the period). The flow read the
+same register 32.8 ps after the mean at FF; sign-off's own extraction puts
+the registers at the die's edges later still. The port registers are now
+found by query (registers that a data input reaches or that drive an output,
+272 of them, as sign-off counts them). Four changes were tried, each on a
+layout of its own:
+
+1. At the clock stage, the leaf buffers of late port registers moved to
+   earlier nets of the tree (tolerance 10 ps at SS): the flow's worst went
+   from 32.8 to 29.2 ps at FF. With a tolerance of 3 ps a register of the
+   tile parameters came 41 ps late after routing.
+2. At the clock stage, each late port register's own clock pin moved: 25
+   registers moved, and after routing the output registers came 44.9 ps
+   late at FF, since the trial global route underestimates the long taps.
+3. After routing, a stage moved each late register to a buffer of its own fed
+   from an ancestor of its leaf; far ancestors loaded the upper tree (97.7
+   ps), and near ones alone (within 30 um) still made the worst register
+   later (38.1 to 48.4 ps) on the final grid.
+4. A tighter skew bound for the tree builder (20 ps for 40): port registers
+   within 15 ps at FF except one at 58 ps, the mean arrival 14 ps later
+   (insertion), and setup -8.5 ps.
+
+None was kept. Each layout change moves the registers at the die's edges by
+some 20 ps either way, and the last layouts read between 21 and 38 ps at FF
+in the flow. The figure of record is the final sign-off run's, below.
+
+Set gates beside their port
+---------------------------
+
+The first layout with the new grid missed setup by 4.4 ps at SS on
+s_axis_tuser[0] to the enable of a set gate of the tile parameters: the
+placer had put both set gates in the spine channel, 315 um from their port,
+and the enable crossed the die through six inverters. Clock gates whose
+enable an input port drives through logic alone now stay in a region by the
+pins of that edge (global_place.tcl). Setup then read +17.5 ps.
+
+That placement moved a scan chain's south pin onto scan_en's, which global
+routing refused (GRT-0080): scan_stitch.tcl now moves such a pin along the
+edge to the nearest free track.
