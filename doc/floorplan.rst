@@ -253,13 +253,6 @@ The strips are sized for routing, not for area. The top's 10,000 cells take
 about 1,700 um2 (estimate), well inside the 29,000 um2 of the east column and
 the two strips.
 
-A clock gate whose enable an input port drives through logic alone is held
-in a region within 20 um of the pins on that port's edge. Its enable has only
-the port's inside budget, and the gate sees its clock ahead of its
-registers, so the wire from the port must stay short. The set gates of the
-tile parameters, enabled from ``s_axis_tuser[0]``, otherwise went to the
-lanes-combine channel beside their registers and missed setup (run 011).
-
 The lane outputs cross the channel through one station each. Lane 1 faces the
 combine's band almost directly, while lane 3 is the longest crossing, about
 250 um of channel that its station splits into two runs of about 125 um.

@@ -106,9 +106,6 @@ set ir_upper_layers {M8 M9}
 # of the channel above lane 2 left the router 1,264 violations there, so
 # they are spread a little wider.
 set place_density 0.45
-# side of the square beside an input pin that holds a clock gate whose
-# enable the port drives (global_place.tcl)
-set port_gate_region 40.0
 
 # placement
 
@@ -159,6 +156,8 @@ set spine_tolerance 3.0
 # A gate's registers may come this far after their clock's mean, in ps, at SS
 # on the trial global route (top_cts.tcl, gated branches).
 set gate_tolerance 8.0
+# setup slack in ps that a gate's enable keeps when the gate moves earlier
+set gate_enable_margin 30.0
 set rib_drivers {}
 foreach size {BUFx4f_ASAP7_75t BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t \
                 BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t} {

@@ -288,7 +288,10 @@ puts [format "control registers at %.1f ps, core registers at %.1f ps at SS" [me
 # most of the top's hold buffers. Each core-clock gate whose registers come
 # more than gate_tolerance after the clock's mean moves to an earlier net of
 # its tree. Padding the early gates as well, and moving the control clock's,
-# put the control registers 70 ps after the core's (run 010).
+# put the control registers 70 ps after the core's (run 010), and moving the
+# late control gates alone put them 100 ps after (run 011). A gate whose
+# enable comes late, such as the set gates' from s_axis_tuser, moves only as
+# far as its enable's setup slack allows (run 011).
 proc clock_root_net {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     set driver [$net getFirstOutput]
@@ -344,9 +347,18 @@ proc balance_gates {} {
       if {$offset <= $::gate_tolerance} {
         continue
       }
+      # An earlier clock at the gate takes the same time from its enable's
+      # path, so the move stops short of the enable's setup slack.
       set clock_pin "$name/CLK"
+      set enable_slack [get_property [get_pins $name/ENA] slack_max]
+      set move [expr {min($offset, $enable_slack - $::gate_enable_margin)}]
+      if {$move <= 1.0} {
+        puts [format "%s (%s, %d registers): %.1f ps off the mean, held by its enable's slack of %.1f ps" $name $clock \
+          [llength $times] $offset $enable_slack]
+        continue
+      }
       set arrival [lindex [clock_arrival $clock_pin slow] 0]
-      set target [expr {$arrival - $offset}]
+      set target [expr {$arrival - $move}]
       set root [clock_root_net [[$gate findITerm CLK] getNet]]
       if {[catch {retap $clock_pin $target $root} message]} {
         puts "$name: $message"
@@ -359,6 +371,8 @@ proc balance_gates {} {
   }
   return $moved
 }
+read_built_constraints
+estimate_parasitics -global_routing
 puts "gated branches: [balance_gates] gates moved"
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "core registers at %.1f ps at SS after the gates moved" $top_mean]

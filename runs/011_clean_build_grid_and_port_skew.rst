@@ -128,16 +128,57 @@ None was kept. Each layout change moves the registers at the die's edges by
 some 20 ps either way, and the last layouts read between 21 and 38 ps at FF
 in the flow. The figure of record is the final sign-off run's, below.
 
-Set gates beside their port
----------------------------
+The set gates and the gated branches
+-----------------------------------
 
 The first layout with the new grid missed setup by 4.4 ps at SS on
-s_axis_tuser[0] to the enable of a set gate of the tile parameters: the
-placer had put both set gates in the spine channel, 315 um from their port,
-and the enable crossed the die through six inverters. Clock gates whose
-enable an input port drives through logic alone now stay in a region by the
-pins of that edge (global_place.tcl). Setup then read +17.5 ps.
+s_axis_tuser[0] to the enable of a set gate of the tile parameters. The
+placer had put both set gates in the spine channel, beside their 515
+registers and 315 um from their port, and the gate balancing had then moved
+their clock pins earlier, which takes the same time from the enable. Three
+changes were built:
 
-That placement moved a scan chain's south pin onto scan_en's, which global
-routing refused (GRT-0080): scan_stitch.tcl now moves such a pin along the
-edge to the nearest free track.
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Top setup / hold (flow, SS / FF)
+     - Flat insertion (SS)
+     - Flat skew (SS / FF)
+     - Kept
+   * - grid alone
+     - -4.4 / +12.2 ps
+     - not run
+     - not run
+     - no
+   * - gates with a port-driven enable held by that edge's pins
+     - +14.1 / +12.9 ps
+     - 612.9 ps
+     - 123.8 / 118.3 ps
+     - no
+   * - a gate moves earlier only as far as its enable's setup slack allows
+       (less 30 ps)
+     - +10.3 / +3.6 ps
+     - 585.0 ps
+     - 114.7 / 87.6 ps
+     - yes
+   * - the same, with the late control-clock gates moved too
+     - +0.5 / +13.9 ps
+     - 585.7 ps (control 729.7 ps)
+     - 199.7 / 133.7 ps
+     - no
+
+Held by the west pins, the set gates' branches reach their registers some
+50 ps late, and no net of the tree is early enough there to move them back
+(the tree's root and its pads are at the north edge): the core clock's
+insertion went over 595 ps. Moving the control clock's late gates put the
+control registers 100 ps after the core's, as in run 010. The kept change
+leaves the set gates where the placer puts them and holds their clock pins
+back; the worst skew across the hierarchy is then between the control
+registers of the register file's byte gates (up to 590 ps at SS) and the
+earliest core registers (476 ps).
+
+The layout with the gates held at the pins also moved a scan chain's south
+pin onto scan_en's, which global routing refused (GRT-0080):
+scan_stitch.tcl now moves a pin placed by location along the edge to the
+nearest free track. The partitions' pins are unchanged by it.

@@ -653,9 +653,10 @@ foreach clock $clocks {
   lappend lines $text
 }
 # The reference of the top's port budgets is checked against the arrivals
-# gathered above, apart from the procedure that chose it. It must lie within
-# 1 ps of the mean over the top's own registers, as in the top's own sign-off.
-set reference_tolerance 1.0
+# gathered above, apart from the procedure that chose it. It must be the top
+# register nearest the mean over the top's own registers, as in the top's own
+# sign-off, to within the rounding of the arrivals.
+set reference_tolerance 0.5
 foreach clock $clocks {
   set own [lmap record [select [list $clock] top flop] {lindex $record 4}]
   if {![llength $own]} {
@@ -686,9 +687,10 @@ foreach clock $clocks {
       [expr {[tcl::mathop::+ {*}$ported] / [llength $ported]}]]
   }
   lappend lines $text
-  if {[owner $pin] ne "top" || abs($reference - $own_mean) > $reference_tolerance} {
-    lappend misses [format "%s I/O reference %s at %.1f ps is not the top's own mean arrival %.1f ps" $clock $pin \
-      $reference $own_mean]
+  set nearest [tcl::mathfunc::min {*}[lmap time $own {expr {abs($time - $own_mean)}}]]
+  if {[owner $pin] ne "top" || abs($reference - $own_mean) > $nearest + $reference_tolerance} {
+    lappend misses [format "%s I/O reference %s at %.1f ps is not the top register nearest its own mean arrival %.1f ps" \
+      $clock $pin $reference $own_mean]
   }
 }
 set text [format "skew across the hierarchy %.1f ps (every clock, every register and SRAM clock pin)" $hierarchy_skew]
