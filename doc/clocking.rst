@@ -171,8 +171,38 @@ hold buffers.
 Clock distribution as built
 ---------------------------
 
-The figures here are those of the layouts of commit eaaabd1 (run 011), as
-``make clock-reports`` reports them. It times each level alone from its
+The tables in this section are those of the layouts of commit eaaabd1, the
+first of run 011, as ``make clock-reports`` reports them. The partitions are
+unchanged since. The top was laid out again later in run 011 with a new power
+grid and held gates (commit b567062), and the excerpts under ``runs/clock``
+are those of that final layout. The figures that moved most are these:
+
+.. list-table:: The top's final layout of run 011 against the first, from ``make clock-reports``
+   :header-rows: 1
+
+   * - Figure
+     - First (eaaabd1)
+     - Final (b567062)
+   * - ``clk_core`` registers at SS, min, mean, max
+     - 490.2, 514.6, 553.8 ps
+     - 475.9, 506.4, 539.1 ps
+   * - ``clk_ctrl`` registers at SS, min, mean, max
+     - 499.0, 516.1, 565.0 ps
+     - 498.8, 516.3, 590.5 ps
+   * - worst port register off the mean, SS
+     - 37.4 ps
+     - 29.4 ps
+   * - flat insertion, ``clk_core`` at SS
+     - 594.1 ps
+     - 585.0 ps
+   * - flat skew across the hierarchy, SS and FF
+     - 74.8 and 82.0 ps
+     - 114.7 and 87.6 ps (over the 100 ps limit at SS)
+   * - the top's hold buffers
+     - 9,035, 18.19% of its cell area
+     - 8,596, 17.87%
+
+``make clock-reports`` times each level alone from its
 routed database and extracted parasitics, with the constraints of one mode
 and one corner loaded in each session, and writes its reports to
 ``build/clock_reports/LEVEL/``. The target also runs ``make flat-timing`` on

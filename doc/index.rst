@@ -15,4 +15,5 @@ combine partition and the top that joins them.
    timing_flat
    verification
    integration
+   release_notes
    design_review

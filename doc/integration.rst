@@ -246,19 +246,20 @@ holds more than 500 flops.
    * - 9:0, 19:10, 29:20, 39:30
      - lanes 0, 1, 2, 3
      - 10 each
-     - to be filled from the lane's scan stitch
+     - 369 flops
    * - 49:40
      - the combine
      - 10
-     - to be filled from the combine's scan stitch
+     - 366 flops
    * - 63:50
      - the top
      - 14
-     - to be filled from the top's scan stitch
+     - 375 flops
 
 The counts come from the first synthesis (lane 3,628 flops, combine 3,619,
 top 5,220), at 400 flops a chain so that a fifth of the 500-flop limit is
-spare.
+spare. The longest chains are those of the routed layouts of run 011, from
+the scan stitch reports (``build/LEVEL/reports/scan_chains.txt``).
 
 Power
 -----
