@@ -26,3 +26,8 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-23,fre_top,fe662b1,signoff,,,,,0,,,first whole sign-off run: structure (byte address bits) and ir (2.84% VDD) fail (run 010)
 2026-12-23,fre_top,uncommitted,route,31.1,0.0,12.0,,0,,25199,flow of fe662b1 with the delay cells freed for hold repair (as 2beb447); 9098 hold buffers (18.3%) (run 010)
 2026-12-23,fre_top,8d3f33a,route,21.9,0.0,13.9,27 edges,0,,24866,2 um M8/M9 grid and channel M7 pair; late core gates moved; 9032 hold buffers (18.2%); flat setup +9.9 ps (run 010)
+2026-12-24,fre_lane,aff3a47,signoff,14.6,0.0,12.8,,0,3448.5,23920,clean checkout; SIGNOFF PASS; drop 0.33% with the top's denser M7 feeding it (run 011)
+2026-12-24,fre_combine,aff3a47,signoff,16.8,0.0,13.0,,0,2980.7,19540,clean checkout; SIGNOFF PASS; drop 0.33% (run 011)
+2026-12-24,fre_top,uncommitted,route,-4.4,-5.6,12.2,,0,,,new grid (M7 5.4 um over the partitions, M8 6.0 um, M9 10.8 um); set gates 315 um from their port (run 011)
+2026-12-24,fre_top,aff3a47,route,14.1,0.0,12.9,,0,,,port-driven gates held by their pins; flat insertion 612.9 ps, skew 123.8 ps; dropped (run 011)
+2026-12-24,fre_top,b567062,route,10.3,0.0,3.6,,0,3452.8,24664,gate moves held by enable slack; 8593 hold buffers; flat insertion 585.0 ps, skew 114.7 ps (run 011)
