@@ -77,3 +77,11 @@ Open items
        (lane 0's weight bus, 19 ports); outside hold short by 1.2 ps at FF
        (lane 0's scan_in[0])
      - 533 ps outside, 356 ps inside
+   * - the top's static IR drop on VDD, sign-off
+     - 1.51% (10.56 mV) at the west strip's input registers
+     - 1.5%
+
+The top's whole sign-off run of run 011 had not finished its slack,
+clocks, electrical, routing and DRC groups when this release was written;
+runs/signoff/fre_top.txt holds its output as far as it went. No
+``--release`` run of the lane or the top has finished.

@@ -182,3 +182,63 @@ The layout with the gates held at the pins also moved a scan chain's south
 pin onto scan_en's, which global routing refused (GRT-0080):
 scan_stitch.tcl now moves a pin placed by location along the edge to the
 nearest free track. The partitions' pins are unchanged by it.
+
+Results
+-------
+
+``make signoff`` ran in a clean checkout with an empty build folder at
+aff3a47. It built every level to GDS and ran the partitions' whole sign-off
+runs with ``--record``; the partitions' inputs are the same at the final
+commit, and their layouts are byte for byte those of run 010. The top was
+then laid out again in that folder at 7e44a58 (layout of b567062) and run
+whole. The own scripts ran on the same layouts in the working build folder.
+
+.. code-block:: text
+
+   SIGNOFF PASS fre_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fre_combine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS fre_combine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults   (--release)
+   fre_top ir/VDD.log:  Worstcase IR drop: 1.06e-02 V, Percentage drop: 1.51 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 010
+     - Run 011
+   * - top drop, VDD / VSS (sign-off)
+     - 1.72% / 1.80%
+     - 1.51% / not finished at landing
+   * - lanes' pins, VDD / VSS (flow analysis)
+     - 10.78 / 12.59 mV
+     - 6.82 / 6.79 mV
+   * - top setup / hold (flow, SS / FF)
+     - +21.9 / +13.9 ps
+     - +10.3 / +3.6 ps
+   * - worst port register off the mean (flow, SS / FF)
+     - 28.9 / 32.8 ps
+     - 29.4 / 22.6 ps
+   * - the top's hold buffers
+     - 9,032 (18.2%)
+     - 8,593 (17.9%)
+   * - flat insertion, ``clk_core`` at SS
+     - 594.1 ps
+     - 585.0 ps
+   * - flat skew across the hierarchy, SS / FF
+     - 74.8 / 82.0 ps
+     - 114.7 / 87.6 ps
+   * - hold buffers over the whole design
+     - 6.81%
+     - 6.74%
+
+The VDD drop at the west strip comes from the input registers and
+stations, which the workload keeps busy with the 128-bit stream. The flow's
+analysis takes the timer's default activity and reads 5.0 mV there, so it
+missed this hot spot; the lanes' pins, which it does see, dropped from
+12.6 mV to 6.8 mV as predicted. The next change is an M7 pair between the
+two that feed the west strip (x = 2.16 and 12.96 um).
+
+The top's slack, clocks, electrical, routing and DRC groups and its VSS
+drop had not finished when the results were committed; runs/signoff/
+fre_top.txt holds the console output up to then. The lane's ``--release``
+run had not finished either.

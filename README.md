@@ -10,58 +10,76 @@ cycles. It is built in ASAP7 at 1.125 GHz as four hardened lanes
 (`fre_lane`), one hardened combine partition (`fre_combine`) and the top
 (`fre_top`), with 50 SRAM macros.
 
-![The top placed: four lanes in one column, the combine east of them](doc/images/fre_top_placed.png)
+![The routed top: four lanes in one column, the combine east of them, the clock spine in the channel between](doc/images/fre_top_routed.png)
 
 The documents are in `doc/`: the specification, the interface (ports,
 registers and what happens where requests meet), floorplan, clocking,
-verification, integration notes and the design review.
+flat timing, verification, integration notes, release notes and the design
+review.
 
 ## Status
 
-The design is **not signed off**. All three levels are routed to GDS and
-have had a whole sign-off run (run 010, console output in `runs/signoff/`,
-figures in `runs/signoff.csv`). The lane and the combine pass (`SIGNOFF
-PASS`, 27 checks each, layout of commit 2203381). The top passes 27 groups,
-among them slack in both modes at SS and FF, DRC, LVS, routing, power and
-every function group, and fails two (layout of commit 8d3f33a with the feed
-points of 3dd724b): static IR drop, 1.72% on VDD and 1.80% on VSS against
-1.5%, and port skew at FF, 44.7 ps against 44.4 ps at one of 272 port
-registers. Flat timing across the levels (layouts of commit eaaabd1, run
-011) meets setup (+9.9 ps) and hold (+13.3 ps at FF), insertion delay and
-skew, and misses several lane port budgets on the top's side. Hold buffers
-take 6.8% of the cell area of the whole design against 10% (the top's own
-share is 18.2%). Every open item is in `signoff/pending` with its figure.
-`make signoff` has not been run from a clean checkout end to end; each of its
-steps was run on the layouts of run 010.
+The design is **not signed off**. Release 1.0 (doc/release_notes.rst) hands
+over the routed levels of run 011 with their views (`make handoff`).
+
+All figures below come from run 011 (runs/011_clean_build_grid_and_port_skew.rst),
+at commit b567062 for the layout and 7e44a58 for the sign-off configuration:
+one `make signoff` in a clean checkout with an empty build folder built every
+level to GDS and ran the partitions' whole sign-off runs at aff3a47, whose
+partition inputs are those of b567062; the top was then laid out again in the
+same folder at 7e44a58 for its whole run (console output in
+`runs/signoff/`, figures in `runs/signoff.csv`). The own scripts ran on the
+same layouts in the working build folder of that commit.
+
+The lane and the combine pass their whole sign-off runs from the clean
+checkout (`SIGNOFF PASS`, 27 checks each), and the combine passes the
+release bars too (`signoff run --release`, 28 checks). The top's whole run
+had passed 14 groups when this commit landed (design, bench, coverage,
+mutants, gatesim, equivalence, structure, crossings, placement, power, grid,
+LVS among them), and its IR analysis had read 1.51% (10.56 mV) on VDD
+against 1.5% at the west strip's input registers, where run 010's grid read
+1.72% (VSS 1.80%); that is listed in `signoff/pending`.
+Its slack, clocks, electrical, routing and DRC groups and the VSS drop had
+not finished when this commit landed; the flow reads setup +10.3 ps at SS,
+hold +3.6 ps at FF, port registers within 29.4 ps of their mean (44.4 ps
+allowed) and no router violation. The own scripts pass on the same layouts
+except flat timing (below): the hold-buffer, SLVT and utilization targets,
+scan shift through all 84 chains of the routed netlists and the four-state
+reset check.
+
+Open, each in `signoff/pending` with its figure: flat skew across the
+hierarchy at SS (114.7 ps against 100 ps, three attempts in run 011) and the
+lane's port budgets in their four positions (outside setup short by up to
+53.0 ps, outside hold by 1.2 ps at FF). Every path across the boundaries
+meets as a whole.
 
 RTL freeze: the RTL of commit 65a9d8e (the last change under `rtl/`) is
-frozen. It is the RTL of every layout and sign-off run of run 010, and none
-of the open items calls for an RTL change. A later RTL change needs a reason
-from a report, a review or a failing test.
-
-Figures below come from the runs named.
+frozen. It is the RTL of every layout and sign-off run since run 010, and
+none of the open items has called for an RTL change yet. A later RTL change
+needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16,384 cycles a tile | 16,384 (`FIGURE tile_cycles`) | testbench workload run |
-| Testbench | every run passes | 12 of 12 runs pass | sign-off bench group, every level, run 010 |
-| Mutants | 85% of 30, 70% of 20 in control logic | passes on every level; survivors listed in doc/verification.rst | sign-off mutants group, run 010 |
-| Coverage | 90% of lines and branches | passes on every level | sign-off coverage group, run 010 and CI |
-| Routed setup and hold, every mode and corner | not negative | lane +14.6 / +12.8 ps, combine +16.8 / +13.0 ps, top +26.1 / +9.3 ps (sign-off, run 010); flat +9.9 / +13.3 ps (run 011) | run 010, run 011 |
-| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.33%, combine 0.32%, top 1.72% VDD, 1.80% VSS (fails, listed) | run 010 |
-| Power on the workload | | lane 63.2 mW, combine 29.6 mW, top with its partitions 287.3 mW | run 010 |
-| DRC, LVS, routing | clean | clean at every level (sign-off drc on a sample of windows, lvs traced to the cells' pins, as the command notes) | run 010 |
-| Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 23,920 and 19,540 routed; top 11,013 synthesized, 24,866 routed with 9,032 hold buffers | run 010 |
-| SLVT share | at most 28% of cells | lane 17.5%, combine 12.0%, top 5.9% (routed) | own script, run 010 |
-| Hold buffers | under 10% of cell area | whole design 6.81% (top with 4 lanes and the combine); lane 4.5%, combine 4.1%, top's own 18.2% | own script, run 011 |
-| Utilization | lane 52%, combine 54% | 51.1%, 53.4% routed | own script, run 010 |
-| Partition clock | one latency, 80 ps skew | lane 275 ps, skew 33.7 ps (SS) and 38.0 ps (FF); combine 280 ps, 28.7 ps and 33.7 ps (SRAM pins included) | run 010 |
-| Insertion delay, flat | 595 ps, 714 ps control (SS) | 594.1 ps and 606.9 ps | flat timing, run 010 |
-| Skew across levels, flat | 100 ps | 74.8 ps (SS), 82.0 ps (FF) | flat timing, run 010 |
-| Lane port budgets in four positions | 533 ps outside, 356 ps inside | outside setup short by up to 59.4 ps (lane 0, 18 ports) and hold by 10.6 ps (lane 1); listed | flat timing, run 011 |
+| Throughput | 16,384 cycles a tile | 16,384 (`FIGURE tile_cycles`) | testbench workload run, run 011 |
+| Testbench | every run passes | every run passes at every level | sign-off bench group, run 011 |
+| Mutants | 26 of 30, 14 of 20 in control logic | lane 28/30 and 20/20, combine 30/30 and 19/20, top 30/30 and 19/20 (main bench alone 28/19, 28/18, 27/19) | sign-off mutants group, run 011 |
+| Coverage | 90% of lines and branches | top 99.7% / 98.9%, lane 100% / 98.8%, combine 99.5% / 98.3% | sign-off coverage group, run 011 |
+| Routed setup and hold, every mode and corner | not negative | lane +14.6 / +12.8 ps, combine +16.8 / +13.0 ps, top +10.3 / +3.6 ps (flow; the sign-off group had not finished); flat +9.9 / +13.3 ps | sign-off and flat timing, run 011 |
+| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.33%, combine 0.33%, top 1.51% on VDD (fails by 0.01%, listed); the flow's analysis reads 0.97% at the lanes' pins on both nets | sign-off, run 011 |
+| Port skew at the port registers | 5% of the period (44.4 ps) | lane 29.0 ps, combine 21.3 ps, top 29.4 ps at SS and 22.6 ps at FF in the flow (sign-off read 44.7 ps at FF on run 010's layout; this run's group had not finished) | sign-off, run 011 |
+| Power on the workload | | lane 63.2 mW, combine 29.6 mW, top with its partitions 287 mW | sign-off, run 011 |
+| DRC, LVS, routing | clean | LVS clean at every level, DRC and routing clean at the partitions; the top's DRC and routing groups had not finished, and the router reports no violation (DRC on a sample of windows at the top, LVS traced to the cells' pins, as the command notes) | sign-off, run 011 |
+| Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 23,920 and 19,540 routed; top 11,013 synthesized, 24,664 routed with 8,593 hold buffers | run 011 |
+| SLVT share | at most 28% of cells | lane 17.5%, combine 12.0%, top 6.8% (routed) | own script, run 011 |
+| Hold buffers | under 10% of cell area | whole design 6.74% (top with 4 lanes and the combine); lane 4.5%, combine 4.1%, top's own 17.9% | own script, run 011 |
+| Utilization | lane 52%, combine 54% | 51.1%, 53.4% routed | own script, run 011 |
+| Partition clock | one latency, 80 ps skew | lane 276 ps, skew 40.2 ps; combine 284 ps, 26.5 ps (SRAM pins included, sign-off) | sign-off, run 011 |
+| Insertion delay, flat | 595 ps, 714 ps control (SS) | 585.0 ps and 635.0 ps | flat timing, run 011 |
+| Skew across levels, flat | 100 ps | 114.7 ps (SS, fails, listed), 87.6 ps (FF) | flat timing, run 011 |
+| Lane port budgets in four positions | 533 ps outside, 356 ps inside | outside setup short by up to 53.0 ps (lane 3's scan_in) and 37.8 ps (lane 0's weight bus); outside hold by 1.2 ps at FF; listed | flat timing, run 011 |
 | Die aspect, channels | at most 2:1, at most 12 um | 420.4 x 560.5 um (1.33:1), 11.88 um | run 005 |
-| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375; the routed netlists of all three levels shift through every chain | own scan check, run 010 |
-| Reset, four-state | no control output unknown after reset | none in 5,694 cycles | own check (make xprop), run 010 |
+| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375; the routed netlists of all three levels shift through every chain | own scan check, run 011 |
+| Reset, four-state | no control output unknown after reset | none in 5,694 cycles | own check (make xprop), run 011 |
 | Fixed latencies | 4 and 5 cycles | 4 (beat 0) and 3 (beat 1) to the lane, 4 lane to adder | RTL assertion, top unit bench |
 
 ## Building and testing
@@ -86,7 +104,10 @@ Other targets: `make place` (all levels through placement), `make
 lane-gds`, `make combine-gds`, `make top-gds` (each level to GDS), `make
 flat-timing` (the top with its partitions in place, every corner and mode),
 `make signoff` (every level from its sources to GDS, the whole sign-off run
-of each and the own scripts), `make checks` (the four-state reset check,
+of each, recorded, and the own scripts), `make top-ir` (the top's static
+drop as sign-off reads it, on the routed or, with `IR_STAGE=3_place`, the
+placed top), `make handoff` (every hand-off view into `build/handoff/`),
+`make clock-reports`, `make checks` (the four-state reset check,
 scan shift and target scripts), and
 `python3 model/fre_model.py cases` to regenerate the test cases after a
 change of TW_BITS.
