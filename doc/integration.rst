@@ -275,9 +275,28 @@ partition and 1.5% in the top, derived in :doc:`floorplan`). The parent's drop
 up to the feed points is outside that budget.
 
 The IR budget assumes 1.4 mW for each fakeram_256x128 and 0.8 mW for each
-fakeram_256x64, 68.8 mW of macro power in the die. The cells' power and the
-drop of each level are to be filled from the power and IR checks of the top's
-and the partitions' sign-off runs, on the activity of the workload run.
+fakeram_256x64, 68.8 mW of macro power in the die. On the workload's
+activity, the sign-off runs of run 011 give these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Static drop
+     - Limit
+   * - fre_lane
+     - 63.2 mW
+     - 0.33%
+     - 0.5%
+   * - fre_combine
+     - 29.6 mW
+     - 0.33%
+     - 0.5%
+   * - fre_top, with its partitions
+     - 287 mW
+     - 1.51% on VDD at the west strip (VSS not finished)
+     - 1.5%
 
 Budgets outside the limits
 --------------------------
