@@ -78,10 +78,14 @@ Open items
        (lane 0's scan_in[0])
      - 533 ps outside, 356 ps inside
    * - the top's static IR drop on VDD, sign-off
-     - 1.51% (10.56 mV) at the west strip's input registers
+     - 1.508% (10.6 mV) at the west strip's input registers
      - 1.5%
 
-The top's whole sign-off run of run 011 had not finished its slack,
-clocks, electrical, routing and DRC groups when this release was written;
-runs/signoff/fre_top.txt holds its output as far as it went. No
-``--release`` run of the lane or the top has finished.
+   * - the top's slew at SS and the port buffer of ``ctrl_rst_n``, sign-off
+     - 3 pins at up to 367.5 ps; no buffer
+     - 320 ps; a buffer at every switching port
+
+The top's whole sign-off run of run 011 had not finished its clocks,
+routing and DRC groups when this release was written;
+runs/signoff/fre_top.txt holds its output as far as it went. The lane and
+the combine pass the release bars; the top's release run was not made.

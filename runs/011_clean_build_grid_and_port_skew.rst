@@ -198,7 +198,13 @@ whole. The own scripts ran on the same layouts in the working build folder.
    SIGNOFF PASS fre_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS fre_combine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS fre_combine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults   (--release)
-   fre_top ir/VDD.log:  Worstcase IR drop: 1.06e-02 V, Percentage drop: 1.51 %
+   SIGNOFF PASS fre_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults   (--release)
+   FAIL  ir           1 of 2 items passed, 4980 s
+           fail drop/VDD: 1.5079 % (at most 1.5), 10.6 mV at clkbuf_11_0__f_clk (10.854, 290.25)
+   FAIL  electrical   10 of 13 items passed, 5350 s
+           fail slew/func/SS: 3 pins over; worst u_channel.combine_spec[117]$_DFF_P_/D 0.3675 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: ctrl_rst_n
+   PASS  slack        36 of 36 items passed, 5351 s
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +214,7 @@ whole. The own scripts ran on the same layouts in the working build folder.
      - Run 011
    * - top drop, VDD / VSS (sign-off)
      - 1.72% / 1.80%
-     - 1.51% / not finished at landing
+     - 1.51% / passes
    * - lanes' pins, VDD / VSS (flow analysis)
      - 10.78 / 12.59 mV
      - 6.82 / 6.79 mV
@@ -238,7 +244,8 @@ missed this hot spot; the lanes' pins, which it does see, dropped from
 12.6 mV to 6.8 mV as predicted. The next change is an M7 pair between the
 two that feed the west strip (x = 2.16 and 12.96 um).
 
-The top's slack, clocks, electrical, routing and DRC groups and its VSS
-drop had not finished when the results were committed; runs/signoff/
-fre_top.txt holds the console output up to then. The lane's ``--release``
-run had not finished either.
+The electrical group failed on three slew ends at SS on one repair buffer's
+net in the channel and on the missing port buffer of ``ctrl_rst_n``, which
+run 010's trial with M9 at 10.8 um had shown too. The top's clocks, routing
+and DRC groups had not finished when the results were committed;
+runs/signoff/fre_top.txt holds the console output up to then.

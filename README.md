@@ -32,17 +32,16 @@ same folder at 7e44a58 for its whole run (console output in
 same layouts in the working build folder of that commit.
 
 The lane and the combine pass their whole sign-off runs from the clean
-checkout (`SIGNOFF PASS`, 27 checks each), and the combine passes the
-release bars too (`signoff run --release`, 28 checks). The top's whole run
-had passed 14 groups when this commit landed (design, bench, coverage,
-mutants, gatesim, equivalence, structure, crossings, placement, power, grid,
-LVS among them), and its IR analysis had read 1.51% (10.56 mV) on VDD
-against 1.5% at the west strip's input registers, where run 010's grid read
-1.72% (VSS 1.80%); that is listed in `signoff/pending`.
-Its slack, clocks, electrical, routing and DRC groups and the VSS drop had
-not finished when this commit landed; the flow reads setup +10.3 ps at SS,
-hold +3.6 ps at FF, port registers within 29.4 ps of their mean (44.4 ps
-allowed) and no router violation. The own scripts pass on the same layouts
+checkout (`SIGNOFF PASS`, 27 checks each), and both pass the release bars
+too (`signoff run --release`, 28 checks each). The top's whole run
+had passed 18 groups when this commit landed, slack in both modes at SS and
+FF among them, and failed two, both listed in `signoff/pending`: static IR
+drop on VDD, 1.508% (10.6 mV) against 1.5% at the west strip's input
+registers, where run 010's grid read 1.72% (VSS passes now, from 1.80%), and
+electrical, with three pins over the 320 ps slew limit at SS and no port
+buffer on `ctrl_rst_n`. Its clocks, routing and DRC groups had not finished;
+the flow reads port registers within 29.4 ps of their mean (44.4 ps allowed)
+and no router violation. The own scripts pass on the same layouts
 except flat timing (below): the hold-buffer, SLVT and utilization targets,
 scan shift through all 84 chains of the routed netlists and the four-state
 reset check.
@@ -64,8 +63,8 @@ needs a reason from a report, a review or a failing test.
 | Testbench | every run passes | every run passes at every level | sign-off bench group, run 011 |
 | Mutants | 26 of 30, 14 of 20 in control logic | lane 28/30 and 20/20, combine 30/30 and 19/20, top 30/30 and 19/20 (main bench alone 28/19, 28/18, 27/19) | sign-off mutants group, run 011 |
 | Coverage | 90% of lines and branches | top 99.7% / 98.9%, lane 100% / 98.8%, combine 99.5% / 98.3% | sign-off coverage group, run 011 |
-| Routed setup and hold, every mode and corner | not negative | lane +14.6 / +12.8 ps, combine +16.8 / +13.0 ps, top +10.3 / +3.6 ps (flow; the sign-off group had not finished); flat +9.9 / +13.3 ps | sign-off and flat timing, run 011 |
-| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.33%, combine 0.33%, top 1.51% on VDD (fails by 0.01%, listed); the flow's analysis reads 0.97% at the lanes' pins on both nets | sign-off, run 011 |
+| Routed setup and hold, every mode and corner | not negative | lane +14.6 / +12.8 ps, combine +16.8 / +13.0 ps, top: sign-off slack passes in both modes at SS and FF (flow +10.3 / +3.6 ps); flat +9.9 / +13.3 ps | sign-off and flat timing, run 011 |
+| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.33%, combine 0.33%, top 1.508% on VDD (fails, listed), VSS passes; the flow's analysis reads 0.97% at the lanes' pins on both nets | sign-off, run 011 |
 | Port skew at the port registers | 5% of the period (44.4 ps) | lane 29.0 ps, combine 21.3 ps, top 29.4 ps at SS and 22.6 ps at FF in the flow (sign-off read 44.7 ps at FF on run 010's layout; this run's group had not finished) | sign-off, run 011 |
 | Power on the workload | | lane 63.2 mW, combine 29.6 mW, top with its partitions 287 mW | sign-off, run 011 |
 | DRC, LVS, routing | clean | LVS clean at every level, DRC and routing clean at the partitions; the top's DRC and routing groups had not finished, and the router reports no violation (DRC on a sample of windows at the top, LVS traced to the cells' pins, as the command notes) | sign-off, run 011 |
