@@ -295,7 +295,7 @@ activity, the sign-off runs of run 011 give these figures:
      - 0.5%
    * - fre_top, with its partitions
      - 287 mW
-     - 1.51% on VDD at the west strip (VSS not finished)
+     - 1.508% on VDD at the west strip; VSS within 1.5%
      - 1.5%
 
 Budgets outside the limits
