@@ -27,6 +27,14 @@ set_disable_timing -from B1 -to Y [get_cells {u_clock_reset.u_ctrl_clock_mux.u_s
 # environment
 source [file join [file dirname [info script]] fre_environment.sdc]
 
+# slew
+# Sign-off extracts the routed top afresh, and on the top's long nets beside
+# the partitions its wire loads came up to 37% above the layout's own (run
+# 011: 15.1 fF against 12.7 fF on the net into u_channel.combine_spec[117],
+# whose slew read 367 ps against the kit's 320 ps at SS). Synthesis and layout
+# of the top keep a fifth of that limit in hand.
+set_max_transition 256 [current_design]
+
 # ports
 set core_clock clk_core
 set ctrl_clock clk_ctrl

@@ -70,11 +70,16 @@ set grid_straps {
   {M8 2.0 1.0 6.0 4.32}
   {M9 2.0 1.6 10.8 4.32}
 }
-# Single pairs where rows end far from the regular ones: in the channel
-# between the lanes and the combine, which holds the clock spine, near the
-# rows' east end, and at the die's east edge, where the output stage's port
-# buffers and registers dropped 9.1 mV on VSS 6 um from the last pair.
+# Single pairs where rows end far from the regular ones: in the west strip,
+# where the regular pair's VDD strap at 13.8 um falls on the lanes and gives
+# way to their grid, so that the input stage's registers and clock buffers at
+# x 8 to 12.7 um hung on the rails from the VDD strap at 3.0 um (sign-off read
+# 10.6 mV there in run 011); in the channel between the lanes and the
+# combine, which holds the clock spine, near the rows' east end; and at the
+# die's east edge, where the output stage's port buffers and registers dropped
+# 9.1 mV on VSS 6 um from the last pair.
 set extra_straps {
+  {M7 0.544 0.544 9.72}
   {M7 0.544 0.544 322.56}
   {M7 0.544 0.544 418.32}
 }

@@ -16,7 +16,13 @@ foreach bterm [[block] getBTerms] {
     continue
   }
   set loads [$net getITerms]
+  # A lone buffer behind the port serves as its port buffer and is kept too:
+  # timing repair at the clock stage removed such a repair buffer behind
+  # ctrl_rst_n in run 011, and left the port wired straight to its
+  # synchroniser.
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+    puts "port [$bterm getName]: buffer [[[lindex $loads 0] getInst] getName] kept"
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
@@ -429,6 +435,14 @@ report_slack $reports/cts_slack_before_repair.txt "after tree"
 
 # repair at both corners
 source $::env(REPAIR_SETTINGS)
+# These constraints hold test_mode at 0, and the timer gives the nets behind a
+# constant no transition of their own, where sign-off's timer carries the
+# port's: in run 011 it read 330 ps at u_lane3/test_mode, at the end of the
+# buffer chain that feeds the partitions' test_mode pins, against the lane's
+# limit of 320 ps. That distribution is repaired with the port live first.
+unset_case_analysis [get_ports test_mode]
+repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $hold_margin
