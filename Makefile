@@ -25,7 +25,7 @@ ABSTRACT_SOURCE ?= 3_place
 PARTITIONS := fre_lane fre_combine
 CORNERS := slow typical fast
 BLOCK_LEFS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
-BLOCK_LIBS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_slow.lib)
+BLOCK_LIBS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/budget/$(level)_slow.lib)
 
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= $(CONSTRAINTS)/$(level).sdc))
 

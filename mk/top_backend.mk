@@ -5,17 +5,39 @@ include tools/top_backend.mk
 
 TOP_DIR = $(BUILD)/fre_top
 
-# The stages after placement time the partitions by their routed views, one
-# a corner, and rerun whenever a partition is built again. The clock stage
-# reads every corner's clock-port latency, the typical one included.
+# Reports, views and flat timing read the partitions' routed views, one a
+# corner. The clock stage reads every corner's clock-port latency, the typical
+# one included.
 top_views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_$(1).lib)
 TOP_ROUTED_LEFS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
+
+# budget views
+# The top is laid out against the partitions' port budgets, so it times each
+# partition by a copy of its routed view whose data ports sit at the edge of
+# their budgets: 533 ps outside of the core cycle, from the mean clock arrival
+# at the partition's registers, with the cycle's uncertainties. With the
+# routed views the top had left lane 0's weight bus 38 ps past its budget,
+# where the lane had the time to spare (run 011).
+PORT_BUDGET_PERIOD := 888.9
+PORT_BUDGET_OUTSIDE := 533
+budget_views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/budget/$(level)_$(1).lib)
+
+define budget_view_rule
+$(BUILD)/$(1)/views/budget/$(1)_$(2).lib: $(BUILD)/$(1)/views/routed/$(1)_$(2).lib \
+  $(BUILD)/$(1)/reports/clock_port_latency_$(2).txt scripts/budget_view.py
+	@mkdir -p $$(@D)
+	python3 scripts/budget_view.py --view $$< --latency $(BUILD)/$(1)/reports/clock_port_latency_$(2).txt --corner $(2) \
+	  --period $(PORT_BUDGET_PERIOD) --outside $(PORT_BUDGET_OUTSIDE) --setup-uncertainty 27 --hold-uncertainty 8 --output $$@
+endef
+$(foreach level,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call budget_view_rule,$(level),$(corner)))))
+
 TOP_BACKEND_SETTINGS = flow/backend.tcl flow/common.tcl flow/fre_top.tcl $(call level_sdc,fre_top) \
-  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) $(foreach corner,$(CORNERS),$(call top_views,$(corner)))
+  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) \
+  $(call budget_views,slow) $(call budget_views,fast) $(call top_views,typical)
 
 TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 6_final
-$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call top_views,slow)
-$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast = $(call corner_libs,FF) $(MACRO_LIBS) $(call top_views,fast)
+$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call budget_views,slow)
+$(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast = $(call corner_libs,FF) $(MACRO_LIBS) $(call budget_views,fast)
 
 # The spine balances each partition against the latency of its registers,
 # which the routed views report beside them.
