@@ -54,20 +54,29 @@ module fre_tile_params (
   end
 
   // set copies
+  // Each lane's quarter of a copy has a gate of its own, so that the gate
+  // stands among the registers that feed that lane. One gate for the whole
+  // copy drove registers beside all four lanes, and its clock had to come so
+  // early that the capture enable from the input port missed setup.
   for (genvar set = 0; set < 2; set++) begin : g_set
-    logic         set_clk;
+    logic [3:0]   set_clk;
     logic [511:0] shift_copy;
     logic [2:0]   gain_copy;
 
-    fre_clock_gate u_set_gate (
-      .clk       (clk),
-      .enable    (capture & (capture_set == set)),
-      .scan_en   (scan_en),
-      .gated_clk (set_clk)
-    );
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      fre_clock_gate u_set_gate (
+        .clk       (clk),
+        .enable    (capture & (capture_set == set)),
+        .scan_en   (scan_en),
+        .gated_clk (set_clk[lane])
+      );
 
-    always_ff @(posedge set_clk) begin
-      shift_copy <= shift_vectors;
+      always_ff @(posedge set_clk[lane]) begin
+        shift_copy[128 * lane +: 128] <= shift_vectors[128 * lane +: 128];
+      end
+    end
+
+    always_ff @(posedge set_clk[0]) begin
       gain_copy <= gain;
     end
 
