@@ -59,6 +59,8 @@ set_output_delay {*}$scan_arrival -max 89 [get_ports scan_out]
 set_output_delay {*}$scan_arrival -min 0 [get_ports scan_out]
 # scan_en settles between shift and capture with the clock at the 10 ns shift
 # period, which the shift mode times; the functional mode holds it at 0. Its
-# setup is therefore bounded here by half the shift period rather than by the
-# core cycle, and its hold stays live for repair.
-set_max_delay 5000 -from [get_ports scan_en]
+# setup is therefore bounded here by the shift mode's budgets rather than by
+# the core cycle, and its hold stays live for repair. The parent takes 4000 ps
+# of a partition's 6000 ps outside, so the top's wires get 2000 ps less a
+# margin; at 5000 ps the layout left 2298 ps to lane 3 (run 012).
+set_max_delay 1500 -from [get_ports scan_en]
