@@ -153,7 +153,16 @@ mean, and after routing some 100 ps. The clock stage therefore moves each
 core-clock gate whose registers come more than 8 ps after the clock's mean
 to an earlier net of its own tree. Early gates and the control clock's
 gates are left alone: padding them as well put the control registers 70 ps
-after the core's (run 010).
+after the core's (run 010). A gate moves only as far as its enable's setup
+slack allows, less 30 ps.
+
+The set copies of the tile parameters have one gate for each lane's 128
+bits in each set (eight gates). With one gate for each set's 515 registers,
+which stand beside all four lanes' shift ports, the gate had to tap the tree
+some 200 ps before its registers, and its enable, which comes from
+``s_axis_tvalid`` in the same cycle, then missed setup by 6.3 ps while the
+registers still came 65 ps after the mean (flat insertion 598.1 ps, run
+012). Each quarter's gate now stands among its own registers.
 
 Uncertainty is 27 ps for setup and 8 ps for hold on all clocks. Timing
 applies a 5% derate, early and late, on cells and nets, and 10% on instances
@@ -173,34 +182,43 @@ Clock distribution as built
 
 The tables in this section are those of the layouts of commit eaaabd1, the
 first of run 011, as ``make clock-reports`` reports them. The partitions are
-unchanged since. The top was laid out again later in run 011 with a new power
-grid and held gates (commit b567062), and the excerpts under ``runs/clock``
-are those of that final layout. The figures that moved most are these:
+unchanged since. The top was laid out again in run 011 with a new power grid
+and held gates (commit b567062), and in run 012 against the partitions' port
+budgets, with a set gate for each lane's quarter of the tile parameters
+(commit a1d0845). The excerpts under ``runs/clock`` are those of run 012's
+layout. The figures that moved most are these:
 
-.. list-table:: The top's final layout of run 011 against the first, from ``make clock-reports``
+.. list-table:: The top's layouts of runs 011 and 012, from ``make clock-reports``
    :header-rows: 1
 
    * - Figure
      - First (eaaabd1)
-     - Final (b567062)
+     - Run 011 final (b567062)
+     - Run 012 (a1d0845)
    * - ``clk_core`` registers at SS, min, mean, max
      - 490.2, 514.6, 553.8 ps
      - 475.9, 506.4, 539.1 ps
+     - 474.0, 507.5, 536.7 ps
    * - ``clk_ctrl`` registers at SS, min, mean, max
      - 499.0, 516.1, 565.0 ps
      - 498.8, 516.3, 590.5 ps
-   * - worst port register off the mean, SS
-     - 37.4 ps
-     - 29.4 ps
+     - 475.0, 497.1, 543.5 ps
+   * - worst port register off the mean, SS and FF
+     - 37.4 ps at SS
+     - 29.4 and 22.6 ps
+     - 33.5 and 28.9 ps
    * - flat insertion, ``clk_core`` at SS
      - 594.1 ps
      - 585.0 ps
+     - 577.0 ps
    * - flat skew across the hierarchy, SS and FF
      - 74.8 and 82.0 ps
      - 114.7 and 87.6 ps (over the 100 ps limit at SS)
+     - 69.5 and 90.3 ps
    * - the top's hold buffers
      - 9,035, 18.19% of its cell area
      - 8,596, 17.87%
+     - 8,471
 
 ``make clock-reports`` times each level alone from its
 routed database and extracted parasitics, with the constraints of one mode
@@ -783,13 +801,13 @@ timing.
      - 13.3 ps
 
 Flat timing takes none of the partitions' margin: every copy reads what the
-partition reads alone. It misses hold at the top's ``m_axis_tdata``
-outputs, whose budget counts from the mean arrival of every register. In
-the flat session that mean includes the partitions' registers, which come
-later than the top's at FF (347.7 ps against 336.8 ps), so the outputs' hold
-requirement moves later by about 11 ps. The port budget check of flat timing
-also misses hold outside ``u_lane1``'s ``seq_headroom1`` ports by 10.6 ps
-(3 ports). Both are listed as open.
+partition reads alone. On that layout it missed hold at the top's
+``m_axis_tdata`` outputs, because its I/O reference was then the mean of
+every register, the partitions' included, which come later than the top's at
+FF (347.7 ps against 336.8 ps). Flat timing now takes the top's own
+reference register, as the top's constraints do (:doc:`timing_flat`). On run
+012's layout (a1d0845) the worst hold at FF is 12.7 ps at the top, 13.3 ps
+in the combine and 14.3 ps in each lane copy, in both modes.
 
 SRAM read
 ---------
@@ -870,6 +888,22 @@ The partitions' port budgets count the same way. A crossing between a station
 and a partition register is one cycle, of which the partition keeps 356 ps
 (40%) and gives 533 ps (60%) to the top, which has the longer wire. Inside the
 die the top's padding delivers the arrival that these budgets assume.
+
+The top's layout times each partition by a budget view rather than by its
+routed view (scripts/budget_view.py). The budget view is a copy of the routed
+view in which each data input's setup and hold arcs and each output's late
+clock-to-output arc are moved so that their first table entry lies exactly
+at the budget, counted from the partition's mean register latency at that
+corner (260.8 ps for the lane and 267.8 ps for the combine at SS). An input
+must then arrive within 533 ps of the copy's mean register arrival and hold
+until that mean, and an output leaves 329 ps after it. The tables keep their
+shape, so a slow edge at a pin still costs the top time. With the routed
+views the top used time that a partition happened to leave: flat timing of
+run 011 found lane 0's weight bus 37.8 ps and lane 3's scan inputs 53.0 ps
+past their outside budgets, while every path met as a whole. With the budget
+views every port of every copy meets its budget at SS, TT and FF in both
+modes (run 012). Flat timing, the hand-off views and the clock reports still
+read the routed views.
 
 The partitions' scan ports follow the top's scan pins, which are wired
 straight to them. In the functional mode they take the data ports' split. In

@@ -405,8 +405,8 @@ straps lower the grid's resistance but bring no feed point.
    * - M7
      - 0.544 um
      - 10.8 um
-     - over the top's rows, with single pairs at 322.56 um (spine channel)
-       and 418.32 um (east edge)
+     - over the top's rows, with single pairs at 9.72 um (west strip),
+       322.56 um (spine channel) and 418.32 um (east edge)
    * - M7
      - 0.544 um
      - 5.4 um
@@ -428,8 +428,15 @@ west strip. The flow's own drop analysis (``make top-ir``) reads what
 sign-off reads: the same feed points, resistances and partition power, in the
 same solver. It compared the candidate grids on the placed top (run 011);
 denser M7 over the partitions, M8 at 6 um and M9 at 10.8 um together took
-the lanes' pins from 12.6 mV to 6.8 mV on VSS. The figures of record are the
-IR checks of the sign-off runs in runs/signoff/.
+the lanes' pins from 12.6 mV to 6.8 mV on VSS. Sign-off of that grid then
+read VDD 10.6 mV (1.51%) in the west strip, where the regular pair's VDD
+strap falls on the lanes and gives way to their own grid: the input stage's
+registers and clock buffers, 8 to 12.7 um from the die's edge, hung on the
+M2 rails from the VDD strap at 3.0 um. The pair at 9.72 um feeds them (run
+012). The flow's analysis did not show that hot spot, because it gives the
+top's own cells the timer's default activity, where sign-off takes the
+workload's. The figures of record are the IR checks of the sign-off runs in
+runs/signoff/.
 
 Most of a partition's drop is along its M6 straps between two M7 landings.
 Over a lane's macro row the macros draw 0.83 uA/um2, and with a VDD strap

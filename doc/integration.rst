@@ -159,8 +159,8 @@ the ``clk_core`` reference, their data leaves 20 ps late and has 336 ps, not
 may change 20 ps before the reference, and their path must add those 20 ps
 of delay to meet the engine's minimum input delay of 0.
 
-The figures below are from flat timing of the layouts of commit eaaabd1 (run
-011) and from the partitions' routed views of the same layouts. The arrival
+The figures below are from flat timing of the layouts of commit a1d0845 (run
+012) and from the partitions' routed views of the same layouts. The arrival
 of a neighbour's clock is set against the I/O reference. The mean over the
 top's port registers is given for comparison only, and the sign-off keeps
 each port register within 44.4 ps (5% of the period) of the mean.
@@ -173,21 +173,21 @@ each port register within 44.4 ps (5% of the period) of the mean.
      - TT
      - FF
    * - I/O reference, ``clk_core`` (func)
-     - 514.5 ps
-     - 398.2 ps
-     - 336.8 ps
+     - 507.5 ps
+     - 400.7 ps
+     - 344.6 ps
    * - I/O reference, ``clk_ctrl`` (func)
-     - 516.0 ps
-     - 390.4 ps
-     - 321.8 ps
+     - 497.2 ps
+     - 376.6 ps
+     - 311.0 ps
    * - I/O reference, ``clk_shift`` (shift)
-     - 516.3 ps
-     - 399.1 ps
-     - 337.0 ps
+     - 507.7 ps
+     - 399.4 ps
+     - 342.4 ps
    * - mean ``clk_core`` arrival at the top's 273 port registers
-     - 518.3 ps
-     - 402.7 ps
-     - 341.8 ps
+     - 507.1 ps
+     - 401.9 ps
+     - 346.8 ps
    * - ``fre_lane`` clock-port latency, mean over its registers
      - 260.8 ps
      - 199.3 ps

@@ -546,6 +546,48 @@ lane 1 (3 ports, up to 10.6 ps). Every path through these ports meets setup
 and hold as a whole. The tightest inside figure is the lane's ``seq_start``,
 with 6.6 ps to spare, and the combine meets every budget on both sides.
 
+Those misses came from the top's layout, which timed each partition by its
+routed view and so could use time that a partition left over. The top is now
+laid out against budget views, which put every port at the edge of its
+budget (:doc:`clocking`, section I/O timing reference). On the final layout
+of run 012 every port of every copy meets its budget on both sides, at SS,
+TT and FF in both modes. The table gives the worst margin of each copy over
+all six runs of flat timing, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Setup outside
+     - Setup inside
+     - Hold outside
+     - Hold inside
+   * - ``u_lane0``
+     - 65.4 (``wt_data``, SS)
+     - 7.3 (``rst_n``, SS)
+     - 11.4 (``seq_headroom0``, FF)
+     - 11.0 (``cfg_shift``, FF)
+   * - ``u_lane1``
+     - 118.4 (``wt_data``, SS)
+     - 18.7 (``rst_n``, SS)
+     - 16.7 (``seq_headroom1``, FF)
+     - 11.4 (``cfg_shift``, FF)
+   * - ``u_lane2``
+     - 119.3 (``scan_out``, SS)
+     - 16.0 (``rst_n``, SS)
+     - 7.0 (``seq_headroom1``, SS)
+     - 9.6 (``cfg_shift``, FF)
+   * - ``u_lane3``
+     - 60.8 (``scan_in``, SS)
+     - 19.3 (``rst_n``, SS)
+     - 32.1 (``seq_headroom0``, FF)
+     - 11.5 (``cfg_shift``, FF)
+   * - ``u_combine``
+     - 173.4 (``in3_spec``, SS)
+     - 25.6 (``rst_n``, SS)
+     - 41.5 (``out_exp``, FF)
+     - 12.2 (``out_first``, FF)
+
 Precision and size
 ------------------
 
