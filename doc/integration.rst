@@ -276,7 +276,7 @@ up to the feed points is outside that budget.
 
 The IR budget assumes 1.4 mW for each fakeram_256x128 and 0.8 mW for each
 fakeram_256x64, 68.8 mW of macro power in the die. On the workload's
-activity, the sign-off runs of run 011 give these figures:
+activity, the sign-off runs of run 012 give these figures:
 
 .. list-table::
    :header-rows: 1
@@ -294,8 +294,8 @@ activity, the sign-off runs of run 011 give these figures:
      - 0.33%
      - 0.5%
    * - fre_top, with its partitions
-     - 287 mW
-     - 1.508% on VDD at the west strip; VSS within 1.5%
+     - 288 mW
+     - 0.97% on VDD and on VSS, at the lanes' supply pins
      - 1.5%
 
 Budgets outside the limits

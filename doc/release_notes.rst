@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 hands over the layouts of run 012
+(runs/012_budget_views_and_set_gates.rst), built and signed off by one
+``make signoff`` in a clean checkout at commit a1d0845. The lane and the
+combine partition pass their whole sign-off runs. The top passes every check
+of its whole run except one goal, which stands in signoff/pending because
+the locked limit misstates the outline that it names (below), but its whole run
+read SIGNOFF FAIL on that goal alone, since the row came after the run had
+started. The design is not signed off. The own scripts pass except the
+top's scan-shift trace, which stops at chain 24 (``u_lane2/scan_in[4]``).
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top is laid out against the partitions' port budgets: its layout
+  stages time each partition by a budget view, whose data-port arcs sit at
+  the edge of the budgets (:doc:`clocking`, section I/O timing reference).
+  Every port of every lane copy now meets its budget in flat timing.
+- RTL: each lane's quarter of a tile-parameter set copy has a clock gate of
+  its own (``fre_tile_params``). Function and ports are unchanged.
+- The top's power grid has an M7 pair in the west strip, which the input
+  stage's registers had lacked (VDD drop 1.51% in run 011).
+- The top's layout keeps a fifth of the kit's slew limit in hand, repairs
+  the ``test_mode`` distribution with the port live, keeps a lone buffer
+  behind an input as its port buffer, and bounds ``scan_en`` by the shift
+  mode's budgets.
+- The I/O reference per corner in :doc:`integration` is that of the new
+  layout (507.5 ps at SS, 400.7 ps at TT and 344.6 ps at FF on
+  ``clk_core``).
+
+The contents of the hand-off and the known limits are those of release 1.0
+below; ``make handoff`` built all 47 views from these layouts.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - the top's die area, sign-off goal
+     - 235,637.0028 um2, the outline of 420.39 x 560.52 um that the goal's
+       own comment names
+     - 235,637 um2, that outline cut to a whole um2
+   * - the top's scan-shift check (own script)
+     - the chain tracer finds no path onward from ``u_lane2/scan_in[4]``
+       (chain 24); not diagnosed
+     - every chain shifts
+
 Release 1.0
 -----------
 

@@ -31,3 +31,6 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,uncommitted,route,-4.4,-5.6,12.2,,0,,,new grid (M7 5.4 um over the partitions, M8 6.0 um, M9 10.8 um); set gates 315 um from their port (run 011)
 2026-12-24,fre_top,aff3a47,route,14.1,0.0,12.9,,0,,,port-driven gates held by their pins; flat insertion 612.9 ps, skew 123.8 ps; dropped (run 011)
 2026-12-24,fre_top,b567062,route,10.3,0.0,3.6,,0,3452.8,24664,gate moves held by enable slack; 8593 hold buffers; flat insertion 585.0 ps, skew 114.7 ps (run 011)
+2026-12-24,fre_top,2496d05,route,15.7,0.0,12.7,,0,,,west-strip M7 pair and 256 ps slew bound; flat insertion 596.7 ps and 65 ports short (run 012a)
+2026-12-24,fre_top,c2be733,route,-8.0,-8.0,14.6,,0,,,budget views; every func port within budget; set gate enable -6.3 ps flat and insertion 598.1 ps (run 012b)
+2026-12-24,fre_top,a1d0845,signoff,1.5,0.0,10.0,,0,3589.4,25204,per-lane set gates and scan_en bound; flat passes; sign-off fails only the die-area goal (run 012c)
