@@ -9,7 +9,8 @@ import sys
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 NEGATIVE_FLOP = re.compile(r"^SDFLx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+# Repair also drives long scan wires at the top with the clock inverters.
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_(R|L|SL)$")
 REPORT_LINE = re.compile(r"^chain\s+(\d+):\s+(\d+) flops, .*first (\S+), last (\S+)\s*$")
 
 
