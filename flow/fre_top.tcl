@@ -6,12 +6,10 @@ set clock_layers M2-M7
 
 # floorplan
 
-# 7784 sites by 2076 rows: west strip, the lane column, the lanes-combine
+# 7785 sites by 2076 rows: west strip, the lane column, the lanes-combine
 # channel, the combine and the east strip across; south strip, four lanes with
-# three channels and the north strip up, at 1.33:1. The outline of RTL freeze
-# was one site wider (420.39 um, 235,637.003 um2), just over the die-area goal
-# of 235,637 um2, so the east strip gives up that site.
-set die_width 420.336
+# three channels and the north strip up, at 1.33:1
+set die_width 420.39
 set die_height 560.52
 
 # rows kept this far off a partition edge
