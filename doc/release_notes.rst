@@ -11,8 +11,10 @@ combine partition pass their whole sign-off runs. The top passes every check
 of its whole run except one goal, which stands in signoff/pending because
 the locked limit misstates the outline that it names (below), but its whole run
 read SIGNOFF FAIL on that goal alone, since the row came after the run had
-started. The design is not signed off. The own scripts pass except the
-top's scan-shift trace, which stops at chain 24 (``u_lane2/scan_in[4]``).
+started. The design is not signed off. The own scripts pass. The top's
+scan-shift check passes since run 013 (runs/013_die_area_trial_and_scan_trace.rst),
+whose chain tracer now follows the clock inverters that repair puts on scan
+wires; the layouts are unchanged (the top's DEF is the same, byte for byte).
 
 Changes since release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -49,10 +51,10 @@ Open items
      - 235,637.0028 um2, the outline of 420.39 x 560.52 um that the goal's
        own comment names
      - 235,637 um2, that outline cut to a whole um2
-   * - the top's scan-shift check (own script)
-     - the chain tracer finds no path onward from ``u_lane2/scan_in[4]``
-       (chain 24); not diagnosed
-     - every chain shifts
+   * - the top's sign-off setup margin
+     - +1.5 ps at SS, at a set gate's enable from ``s_axis_tuser[0]``; a die
+       one site narrower read -24.1 ps on the same kind of path (run 013)
+     - at least 0
 
 Release 1.0
 -----------

@@ -34,3 +34,5 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,2496d05,route,15.7,0.0,12.7,,0,,,west-strip M7 pair and 256 ps slew bound; flat insertion 596.7 ps and 65 ports short (run 012a)
 2026-12-24,fre_top,c2be733,route,-8.0,-8.0,14.6,,0,,,budget views; every func port within budget; set gate enable -6.3 ps flat and insertion 598.1 ps (run 012b)
 2026-12-24,fre_top,a1d0845,signoff,1.5,0.0,10.0,,0,3589.4,25204,per-lane set gates and scan_en bound; flat passes; sign-off fails only the die-area goal (run 012c)
+2026-12-24,fre_top,33bd247,route,-11.8,-11.8,14.7,,0,,,die one site narrower (420.336 um); sign-off setup -24.1 ps at a set gate's enable; dropped (run 013)
+2026-12-24,fre_top,1b018d4,route,11.3,0.0,12.7,,0,3589.4,25204,layout 012c rebuilt (same DEF as run 012); top scan shift passes 64 of 64 chains (run 013)

@@ -26,13 +26,14 @@ outline that it stands for, but its whole run read `SIGNOFF FAIL` with goals as 
 check (27 passed): the row was committed (a1f14e0) after that run had read
 its configuration, and a `--only goals` run at a1f14e0 shows the row matches
 the item. The design is therefore **not signed off** at the top. The
-project's own scripts pass on the same layouts except one: flat timing at
-SS, TT and FF in both modes (with the lane's port budgets in all four
-positions), the hold-buffer, SLVT and utilization targets and the four-state
-reset check pass; the scan-shift check passes the lane's and the combine's
-chains but stops at the top, whose chain tracer finds no path onward from
-`u_lane2/scan_in[4]` (chain 24). That miss is listed in `signoff/pending`
-and was not diagnosed before this commit landed.
+project's own scripts pass on the same layouts: flat timing at SS, TT and FF
+in both modes (with the lane's port budgets in all four positions), the
+hold-buffer, SLVT and utilization targets, the four-state reset check, and
+the scan-shift check of all three levels. The top's scan shift passed in
+run 013 (runs/013_die_area_trial_and_scan_trace.rst), once the chain tracer
+followed the clock inverters (`CKINVDC*`) that repair had put on the top's
+scan wires; it had stopped at chain 24 in run 012. Run 013 rebuilt layout
+012c from commit 1b018d4 with the same DEF, byte for byte.
 
 All figures below come from run 012 (runs/012_budget_views_and_set_gates.rst):
 one `make signoff` in a clean checkout with an empty build folder at commit
@@ -46,7 +47,10 @@ same DEF, byte for byte, at all three levels.
 The open item is the top's die-area goal. Its locked bound, 235,637 um2, is
 the RTL-freeze outline of 420.39 x 560.52 um, which its own comment names,
 cut to a whole um2; that outline is 235,637.0028 um2, and the die is exactly
-that outline. Release 1.1 (doc/release_notes.rst) hands over these layouts.
+that outline. Run 013 laid the top out on a die one site narrower
+(235,606.7 um2): sign-off then read setup -24.1 ps at SS at a set gate's
+enable, so that layout was dropped. Release 1.1 (doc/release_notes.rst)
+hands over the layouts of run 012.
 
 RTL freeze: the RTL was frozen at 65a9d8e, and it has changed once since, in
 b2ce3bc: each lane's quarter of a tile-parameter set copy has a clock gate of
@@ -73,7 +77,7 @@ against 595 ps at that gate's registers, and setup -6.3 ps at its enable).
 | Skew across levels, flat | 100 ps | 69.5 ps (SS), 90.3 ps (FF) | flat timing, run 012 |
 | Lane port budgets in four positions | 533 ps outside, 356 ps inside | every port of every copy within its budget at SS, TT and FF in both modes; worst outside setup +60.8 ps (lane 3's scan_in), worst outside hold +7.0 ps | flat timing, run 012 |
 | Die area, aspect, channels | 235,637 um2 (locked goal), at most 2:1, at most 12 um | 420.39 x 560.52 um = 235,637.0028 um2 (listed: the goal cuts that outline to a whole um2), 1.33:1, 11.88 um | sign-off goals, run 012 |
-| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366 shift through every chain; the top's chain trace stops at chain 24 (listed, not diagnosed) | own scan check, run 012 |
+| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375 or fewer; all 64 of the top's chains shift | own scan check, run 013 (layout of run 012) |
 | Reset, four-state | no control output unknown after reset | none in 5,694 cycles | own check (make xprop), run 012 |
 | Fixed latencies | 4 and 5 cycles | 4 (beat 0) and 3 (beat 1) to the lane, 4 lane to adder | RTL assertion, top unit bench |
 
