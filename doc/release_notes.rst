@@ -38,6 +38,12 @@ Changes since release 1.0
 The contents of the hand-off and the known limits are those of release 1.0
 below; ``make handoff`` built all 47 views from these layouts.
 
+The top's GDS is not reproduced byte for byte. Run 013 rebuilt the top from
+the same sources and got the same DEF as run 012, but a GDS with another
+checksum. The GDS merge writes the time of writing into the library header,
+which is the likely cause; the two files were not compared, since run 012's
+GDS had been overwritten.
+
 Open items
 ~~~~~~~~~~
 
