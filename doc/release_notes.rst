@@ -35,6 +35,12 @@ Changes since release 1.0
   layout (507.5 ps at SS, 400.7 ps at TT and 344.6 ps at FF on
   ``clk_core``).
 
+``signoff run --release`` of the lane and of the combine at 1b018d4 (run
+013, same layouts) read SIGNOFF PASS, 28 checks each (runs/signoff/). The
+top's was not run, since its die-area row is open and a release run allows
+none; a run of its size, bench and goals groups reads goals OPEN with that
+row matched.
+
 The contents of the hand-off and the known limits are those of release 1.0
 below; ``make handoff`` built all 47 views from these layouts.
 
