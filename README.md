@@ -50,7 +50,10 @@ cut to a whole um2; that outline is 235,637.0028 um2, and the die is exactly
 that outline. Run 013 laid the top out on a die one site narrower
 (235,606.7 um2): sign-off then read setup -24.1 ps at SS at a set gate's
 enable, so that layout was dropped. Release 1.1 (doc/release_notes.rst)
-hands over the layouts of run 012.
+hands over the layouts of run 012. In run 013, `signoff run --release` of the
+lane and of the combine read SIGNOFF PASS (28 checks each,
+`runs/signoff/*_release.txt`); the top's release run was not made, since its
+die-area row is open.
 
 RTL freeze: the RTL was frozen at 65a9d8e, and it has changed once since, in
 b2ce3bc: each lane's quarter of a tile-parameter set copy has a clock gate of
