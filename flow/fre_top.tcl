@@ -6,10 +6,12 @@ set clock_layers M2-M7
 
 # floorplan
 
-# 7785 sites by 2076 rows: west strip, the lane column, the lanes-combine
+# 7784 sites by 2076 rows: west strip, the lane column, the lanes-combine
 # channel, the combine and the east strip across; south strip, four lanes with
-# three channels and the north strip up, at 1.33:1
-set die_width 420.39
+# three channels and the north strip up, at 1.33:1. The outline of RTL freeze
+# was one site wider (420.39 um, 235,637.003 um2), just over the die-area goal
+# of 235,637 um2, so the east strip gives up that site.
+set die_width 420.336
 set die_height 560.52
 
 # rows kept this far off a partition edge
@@ -103,6 +105,13 @@ set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set ir_supply 0.7
 set ir_source_size 2.0
 set ir_upper_layers {M8 M9}
+
+# clock gates beside their enable's ports (flow/port_gates.tcl)
+# The set gates stand one to a row from this point up, at the mouth of the
+# channel between lanes 1 and 2, next to the input stream's pins.
+set port_gates {^u_tile_params\.g_set\[\d\]\.g_lane\[\d\]\.u_set_gate\.u_icg$}
+set port_gate_count 8
+set port_gate_origin {9.0 272.5}
 
 # global placement
 

@@ -44,6 +44,16 @@ $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast =
 TOP_PORT_LATENCY = $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/reports/clock_port_latency_$(corner).txt))
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private export CLOCK_PORT_LATENCY = $(TOP_PORT_LATENCY)
 
+# Placement of the top: the set gates are fixed beside the input ports that
+# open them (flow/port_gates.tcl) before the shared global placement.
+TOP_LAYOUT_SETTINGS = flow/common.tcl flow/fre_top.tcl $(call level_sdc,fre_top) $(BLOCK_LEFS_fre_top) $(BLOCK_LIBS_fre_top)
+
+$(TOP_DIR)/2_5_port_gates.odb: $(TOP_DIR)/2_floorplan.odb flow/port_gates.tcl $(TOP_LAYOUT_SETTINGS) FORCE
+	$(call run_stage,$(call layout,fre_top,flow/port_gates.tcl,$<),2_5_port_gates)
+
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_5_port_gates.odb flow/global_place.tcl $(TOP_LAYOUT_SETTINGS) FORCE
+	$(call run_stage,$(call layout,fre_top,flow/global_place.tcl,$<),3_1_global_place)
+
 # clock tree: the top's registers, then the spine to the partitions
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/top_cts.tcl,$<),4_cts)
