@@ -379,6 +379,19 @@ proc balance_gates {} {
 }
 read_built_constraints
 estimate_parasitics -global_routing
+# Setup repair comes before the gates move, since an enable's slack before
+# repair reads far less than repair leaves it. In run 014a
+# u_sequencer.g_lane[0].u_shift_gate read 9.6 ps before repair and 142.8 ps
+# routed; it was held where it stood, and its registers came 46 ps after the
+# mean at SS, the latest of the design (flat insertion 606.4 ps against
+# 595 ps) and 38.2 of the 44.4 ps allowed among the port registers.
+source $::env(REPAIR_SETTINGS)
+global_route -start_incremental
+repair_design
+repair_functional_setup $cts_setup_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 puts "gated branches: [balance_gates] gates moved"
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "core registers at %.1f ps at SS after the gates moved" $top_mean]
