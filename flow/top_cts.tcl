@@ -163,6 +163,20 @@ set driver [place_buffer clock_rib_[$combine getName] $spine_buffer $clock_x [ex
 [$combine findITerm $partition_clock_pin] connect [drive_net $driver clknet_rib_[$combine getName]]
 dict set drivers $combine $driver
 
+# spacing of the spine
+# The spine's delay is the partitions' clock, and the balance below is struck
+# on wires without their neighbours. In run 014a the spine's middle net took
+# 64.0 fF on its 272 um of M7, against 50.3 fF in run 012 on the same track,
+# from the wires beside it, and the lanes' registers came 20 to 26 ps after
+# the top's at SS and FF (flat skew across the hierarchy 112.0 ps at FF). The
+# spine and rib nets keep twice the layers' spacing.
+create_ndr -name clock_spine -spacing {M2:M7 *2}
+foreach net [[block] getNets] {
+  if {[regexp {^clknet_(spine|rib)_} [$net getName]]} {
+    assign_ndr -ndr clock_spine -net [$net getName]
+  }
+}
+
 # balance at SS
 # The top's registers come to the latest partition pin plus its latency, by
 # pads at the tree's root. Each partition pin then comes to the top's mean
