@@ -185,40 +185,62 @@ first of run 011, as ``make clock-reports`` reports them. The partitions are
 unchanged since. The top was laid out again in run 011 with a new power grid
 and held gates (commit b567062), and in run 012 against the partitions' port
 budgets, with a set gate for each lane's quarter of the tile parameters
-(commit a1d0845). The excerpts under ``runs/clock`` are those of run 012's
-layout. The figures that moved most are these:
+(commit a1d0845). Run 014 laid it out on a die one site narrower, with the
+tile parameters' set gates fixed beside the input ports that open them
+(4f29c44), setup repair on the trial global route before the gated branches
+move (2dc7c3c), the spine's and ribs' nets at twice the layers' spacing
+(37d9daf), and a routed stage that repairs broken slew limits (06c2769)
+(runs/014_set_gates_by_the_ports.rst). The excerpts under ``runs/clock``
+are those of run 014's layout. The figures that moved most are these:
 
-.. list-table:: The top's layouts of runs 011 and 012, from ``make clock-reports``
+.. list-table:: The top's layouts of runs 011, 012 and 014, from ``make clock-reports``
    :header-rows: 1
 
    * - Figure
      - First (eaaabd1)
      - Run 011 final (b567062)
      - Run 012 (a1d0845)
+     - Run 014 (06c2769)
    * - ``clk_core`` registers at SS, min, mean, max
      - 490.2, 514.6, 553.8 ps
      - 475.9, 506.4, 539.1 ps
      - 474.0, 507.5, 536.7 ps
+     - 462.6, 481.5, 519.5 ps
    * - ``clk_ctrl`` registers at SS, min, mean, max
      - 499.0, 516.1, 565.0 ps
      - 498.8, 516.3, 590.5 ps
      - 475.0, 497.1, 543.5 ps
+     - 450.8, 477.9, 539.0 ps
    * - worst port register off the mean, SS and FF
      - 37.4 ps at SS
      - 29.4 and 22.6 ps
      - 33.5 and 28.9 ps
+     - 31.0 and 34.7 ps
    * - flat insertion, ``clk_core`` at SS
      - 594.1 ps
      - 585.0 ps
      - 577.0 ps
+     - 561.5 ps
    * - flat skew across the hierarchy, SS and FF
      - 74.8 and 82.0 ps
      - 114.7 and 87.6 ps (over the 100 ps limit at SS)
      - 69.5 and 90.3 ps
+     - 88.2 and 91.1 ps
    * - the top's hold buffers
      - 9,035, 18.19% of its cell area
      - 8,596, 17.87%
      - 8,471
+     - 9,687, 19.23%
+
+In run 014 the clock reports, which add the views' clock-port latency to the
+arrival at each partition pin, put the lanes' registers -0.4 to +5.3 ps
+from the top's mean at SS and +4.2 to +8.2 ps at FF (the combine +2.1 and
+-5.4 ps). Flat timing, which times the partitions' own trees in place, puts
+the lanes' registers 17 to 21 ps after the top's at SS and 13 to 17 ps after
+it at FF. That
+difference lies between the views' latency and the lanes' trees behind the
+ribs' slew; this run did not trace it, and the skew across the hierarchy at
+FF keeps 8.9 ps of its limit.
 
 ``make clock-reports`` times each level alone from its
 routed database and extracted parasitics, with the constraints of one mode

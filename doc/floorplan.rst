@@ -8,7 +8,10 @@ between the lanes and the combine, and leaves the combine and the die on the
 east edge. AXI4-Lite and the clock enter on the north edge, scan on the south.
 The top's own cells fill the strips and channels around the partitions.
 
-The die is 420.4 x 560.5 um, an aspect ratio of 1.33:1. The sizes below are
+The die is 420.3 x 560.5 um (420.336 x 560.52 um, 235,606.7 um2), an aspect
+ratio of 1.33:1. The outline of RTL freeze was one site wider (420.39 um,
+235,637.003 um2), just over the die-area goal of 235,637 um2; the east strip
+gave up that site in run 014. The sizes below are
 derived from the planned cell counts at about 0.17 um2 a cell. The cell areas
 in this document are therefore estimates until the first synthesis of each
 level replaces them. Macro areas come from the fakeram LEF (fakeram_256x128 is
@@ -209,7 +212,7 @@ Die
 .. code-block:: text
 
    width  = 14 (west strip) + 300 (lanes) + 12 (channel) + 80.4 (combine)
-            + 14 (east strip)                                  = 420.4 um
+            + 13.9 (east strip)                                = 420.3 um
    height = 11.88 (south strip) + 4 x 124.2 (lanes) + 3 x 11.88 (channels)
             + 16.2 (north strip)                               = 560.5 um
 
@@ -229,7 +232,9 @@ The combine spans y = 160.38 to 395.82 um, centred on the stack of lanes.
    * - west strip
      - 14 x 560.5
      - input register, pixel assembly register, one station per lane at the
-       lane's west edge
+       lane's west edge; the tile parameters' eight set gates, fixed beside
+       the input stream's pins at the mouth of the channel between lanes 1
+       and 2 (``flow/port_gates.tcl``, run 014)
    * - channels between lanes
      - 11.88 high
      - stations for the north ports of the lane below, clock rib

@@ -159,8 +159,9 @@ the ``clk_core`` reference, their data leaves 20 ps late and has 336 ps, not
 may change 20 ps before the reference, and their path must add those 20 ps
 of delay to meet the engine's minimum input delay of 0.
 
-The figures below are from flat timing of the layouts of commit a1d0845 (run
-012) and from the partitions' routed views of the same layouts. The arrival
+The figures below are from flat timing of the layouts of run 014 (the top at
+commit 06c2769, the partitions as in run 012) and from the partitions' routed
+views of the same layouts. The arrival
 of a neighbour's clock is set against the I/O reference. The mean over the
 top's port registers is given for comparison only, and the sign-off keeps
 each port register within 44.4 ps (5% of the period) of the mean.
@@ -173,21 +174,21 @@ each port register within 44.4 ps (5% of the period) of the mean.
      - TT
      - FF
    * - I/O reference, ``clk_core`` (func)
-     - 507.5 ps
-     - 400.7 ps
-     - 344.6 ps
+     - 481.5 ps
+     - 381.0 ps
+     - 328.3 ps
    * - I/O reference, ``clk_ctrl`` (func)
-     - 497.2 ps
-     - 376.6 ps
-     - 311.0 ps
+     - 478.0 ps
+     - 363.6 ps
+     - 302.2 ps
    * - I/O reference, ``clk_shift`` (shift)
-     - 507.7 ps
-     - 399.4 ps
-     - 342.4 ps
+     - 483.0 ps
+     - 381.1 ps
+     - 327.5 ps
    * - mean ``clk_core`` arrival at the top's 273 port registers
-     - 507.1 ps
-     - 401.9 ps
-     - 346.8 ps
+     - 477.0 ps
+     - 376.7 ps
+     - 324.0 ps
    * - ``fre_lane`` clock-port latency, mean over its registers
      - 260.8 ps
      - 199.3 ps
@@ -258,8 +259,8 @@ holds more than 500 flops.
 
 The counts come from the first synthesis (lane 3,628 flops, combine 3,619,
 top 5,220), at 400 flops a chain so that a fifth of the 500-flop limit is
-spare. The longest chains are those of the routed layouts of run 011, from
-the scan stitch reports (``build/LEVEL/reports/scan_chains.txt``).
+spare. The longest chains are those of the routed layouts of runs 012 (the
+partitions) and 014 (the top), from the scan stitch reports (``build/LEVEL/reports/scan_chains.txt``).
 
 Power
 -----

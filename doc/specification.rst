@@ -550,9 +550,10 @@ Those misses came from the top's layout, which timed each partition by its
 routed view and so could use time that a partition left over. The top is now
 laid out against budget views, which put every port at the edge of its
 budget (:doc:`clocking`, section I/O timing reference). On the final layout
-of run 012 every port of every copy meets its budget on both sides, at SS,
-TT and FF in both modes. The table gives the worst margin of each copy over
-all six runs of flat timing, in ps.
+of run 012, and on that of run 014 (the top at commit 06c2769), every port of
+every copy meets its budget on both sides, at SS, TT and FF in both modes.
+The tables give the worst margin of each copy over all six runs of flat
+timing, in ps, first for run 012 and then for run 014.
 
 .. list-table::
    :header-rows: 1
@@ -587,6 +588,40 @@ all six runs of flat timing, in ps.
      - 25.6 (``rst_n``, SS)
      - 41.5 (``out_exp``, FF)
      - 12.2 (``out_first``, FF)
+
+.. list-table:: Run 014
+   :header-rows: 1
+
+   * - Copy
+     - Setup outside
+     - Setup inside
+     - Hold outside
+     - Hold inside
+   * - ``u_lane0``
+     - 72.5 (``wt_data``, SS)
+     - 6.9 (``rst_n``, SS)
+     - 28.2 (``scan_out``, FF)
+     - 11.8 (``cfg_shift``, FF)
+   * - ``u_lane1``
+     - 84.0 (``wt_valid``, SS)
+     - 19.6 (``rst_n``, SS)
+     - 25.6 (``scan_in``, FF)
+     - 11.9 (``cfg_shift``, FF)
+   * - ``u_lane2``
+     - 96.5 (``scan_out``, SS)
+     - 19.8 (``rst_n``, SS)
+     - 21.8 (``seq_headroom1``, FF)
+     - 11.9 (``cfg_shift``, FF)
+   * - ``u_lane3``
+     - 67.6 (``scan_in``, SS)
+     - 20.2 (``rst_n``, SS)
+     - 37.5 (``wt_data``, FF)
+     - 12.0 (``cfg_shift``, FF)
+   * - ``u_combine``
+     - 125.5 (``seq_ready``, SS)
+     - 26.1 (``rst_n``, SS)
+     - 37.4 (``in_first``, FF)
+     - 13.0 (``out_data``, FF)
 
 Precision and size
 ------------------

@@ -36,3 +36,6 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,a1d0845,signoff,1.5,0.0,10.0,,0,3589.4,25204,per-lane set gates and scan_en bound; flat passes; sign-off fails only the die-area goal (run 012c)
 2026-12-24,fre_top,33bd247,route,-11.8,-11.8,14.7,,0,,,die one site narrower (420.336 um); sign-off setup -24.1 ps at a set gate's enable; dropped (run 013)
 2026-12-24,fre_top,1b018d4,route,11.3,0.0,12.7,,0,3589.4,25204,layout 012c rebuilt (same DEF as run 012); top scan shift passes 64 of 64 chains (run 013)
+2026-12-24,fre_top,4f29c44,route,0.1,0.0,11.9,62,0,3690.6,26981,set gates beside their ports and die 420.336 um; sign-off slack clocks electrical pass; flat insertion 606.4 ps and FF skew 112.0 ps (run 014a)
+2026-12-24,fre_top,2dc7c3c,route,13.2,0.0,13.5,137,0,,,setup repair before the gated branches move; flat FF skew 101.4 ps (run 014c)
+2026-12-24,fre_top,37d9daf,route,8.9,0.0,13.4,135,0,3655.4,26542,spine and rib nets spaced; flat passes; sign-off slew 350.6 ps at u_lane1/in_data[36] (run 014b)
