@@ -39,3 +39,4 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,4f29c44,route,0.1,0.0,11.9,62,0,3690.6,26981,set gates beside their ports and die 420.336 um; sign-off slack clocks electrical pass; flat insertion 606.4 ps and FF skew 112.0 ps (run 014a)
 2026-12-24,fre_top,2dc7c3c,route,13.2,0.0,13.5,137,0,,,setup repair before the gated branches move; flat FF skew 101.4 ps (run 014c)
 2026-12-24,fre_top,37d9daf,route,8.9,0.0,13.4,135,0,3655.4,26542,spine and rib nets spaced; flat passes; sign-off slew 350.6 ps at u_lane1/in_data[36] (run 014b)
+2026-12-24,fre_top,06c2769,signoff,26.6,0.0,2.2,135,0,3655.6,26543,limits stage; whole run SIGNOFF FAIL on electrical alone (slew 346.1 ps at load_slew24562/A); die-area goal met; own scripts pass (run 014d)

@@ -32,16 +32,16 @@ fre_lane,wire_length_um,293860
 fre_top,bench_steady_from_ns,42751
 fre_top,bench_steady_to_ns,86436
 fre_top,bench_tile_cycles,16384
-fre_top,cell_area_um2,3589.36
-fre_top,core_area_um2,235637
-fre_top,die_area_um2,235637
+fre_top,cell_area_um2,3655.56
+fre_top,core_area_um2,235607
+fre_top,die_area_um2,235607
 fre_top,excepted_endpoints,8
 fre_top,exceptions,7
-fre_top,hold_slack_ns,0.010031
+fre_top,hold_slack_ns,0.002188
 fre_top,max_delays_ns,0.8889
 fre_top,period_ns,0.8889
-fre_top,power_mw,287.739
-fre_top,setup_slack_ns,0.001539
+fre_top,power_mw,287.48
+fre_top,setup_slack_ns,0.026576
 fre_top,synth_cells,11018
 fre_top,timed_endpoints,30164
-fre_top,wire_length_um,426898
+fre_top,wire_length_um,434393
