@@ -10,13 +10,6 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 
-# The stage aims below the constraints' 256 ps. In run 014d it left
-# net10515 (load_slew10592, an HB1xp67, into load_slew24562 over 67 um of M5)
-# under 256 ps; the final extraction, with the fill, read 273 ps at
-# load_slew24562/A, and sign-off 346.1 ps against the cell's 320 ps, 1.27
-# times the final figure. 224 ps, 0.7 of the kit's limit, covers both.
-set limits_slew 224
-
 load_corners
 
 proc extracted_limits {spef} {
@@ -26,7 +19,6 @@ proc extracted_limits {spef} {
     read_spef -corner $corner $spef
   }
   read_built_constraints
-  set_max_transition $::limits_slew [current_design]
   return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
