@@ -1,6 +1,31 @@
 Release notes
 =============
 
+After release 1.1: run 014, not released
+----------------------------------------
+
+Run 014 (runs/014_set_gates_by_the_ports.rst) laid the top out again on a
+die one site narrower (420.336 x 560.52 um, 235,606.7 um2), which meets the
+die-area goal, with the set gates fixed beside their input ports, setup
+repair before the clock stage moves gated branches, a spaced spine, and a
+routed stage that repairs broken slew and capacitance limits. Its whole
+sign-off run at commit 06c2769 read SIGNOFF FAIL on the electrical check
+alone: one net reads 346.1 ps of slew against 320 ps at SS. The own scripts
+pass on that layout, and ``make handoff`` built all 47 views from it.
+A trial with the limits stage aiming at 224 ps (707c07f, reverted in
+d42c1f8) read the same failure. The design is not signed off, and no
+release was made from these layouts. ``signoff/pending`` is empty.
+
+.. list-table:: Open after run 014
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Limit
+   * - the top's slew at SS, sign-off electrical check (06c2769)
+     - 346.1 ps at ``load_slew24562/A``, 344.1 ps at ``load_slew10592/Y``
+     - 320 ps
+
 Release 1.1
 -----------
 
