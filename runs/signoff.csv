@@ -32,7 +32,7 @@ fre_lane,wire_length_um,293860
 fre_top,bench_steady_from_ns,42751
 fre_top,bench_steady_to_ns,86436
 fre_top,bench_tile_cycles,16384
-fre_top,cell_area_um2,3655.56
+fre_top,cell_area_um2,3655.57
 fre_top,core_area_um2,235607
 fre_top,die_area_um2,235607
 fre_top,excepted_endpoints,8
