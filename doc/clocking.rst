@@ -190,8 +190,11 @@ tile parameters' set gates fixed beside the input ports that open them
 (4f29c44), setup repair on the trial global route before the gated branches
 move (2dc7c3c), the spine's and ribs' nets at twice the layers' spacing
 (37d9daf), and a routed stage that repairs broken slew limits (06c2769)
-(runs/014_set_gates_by_the_ports.rst). The excerpts under ``runs/clock``
-are those of run 014's layout. The figures that moved most are these:
+(runs/014_set_gates_by_the_ports.rst). Run 015 changed one cell on the
+``test_mode`` tree (runs/015_case_held_nets.rst); ``make clock-reports`` on
+its layout (979cd63) wrote the excerpts under ``runs/clock`` again, and
+they came out unchanged, so the figures of run 014 below hold for run 015's
+layout too. The figures that moved most are these:
 
 .. list-table:: The top's layouts of runs 011, 012 and 014, from ``make clock-reports``
    :header-rows: 1

@@ -161,7 +161,8 @@ of delay to meet the engine's minimum input delay of 0.
 
 The figures below are from flat timing of the layouts of run 014 (the top at
 commit 06c2769, the partitions as in run 012) and from the partitions' routed
-views of the same layouts. The arrival
+views of the same layouts. Flat timing of run 015's layout (979cd63, one
+cell changed on the ``test_mode`` tree) gave the same figures. The arrival
 of a neighbour's clock is set against the I/O reference. The mean over the
 top's port registers is given for comparison only, and the sign-off keeps
 each port register within 44.4 ps (5% of the period) of the mean.

@@ -41,3 +41,4 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,37d9daf,route,8.9,0.0,13.4,135,0,3655.4,26542,spine and rib nets spaced; flat passes; sign-off slew 350.6 ps at u_lane1/in_data[36] (run 014b)
 2026-12-24,fre_top,06c2769,signoff,26.6,0.0,2.2,135,0,3655.6,26543,limits stage; whole run SIGNOFF FAIL on electrical alone (slew 346.1 ps at load_slew24562/A); die-area goal met; own scripts pass (run 014d)
 2026-12-24,fre_top,707c07f,route,22.1,0.0,5.9,135,0,,,limits stage at 224 ps; sign-off electrical fails on the same net (346.1 ps); reverted in d42c1f8 (run 014e)
+2026-12-24,fre_top,979cd63,signoff,26.6,0.0,2.2,135,0,3655.6,26543,limits stage mends the test_mode tree (net10515 HB1xp67 to BUFx2); whole run SIGNOFF PASS 28 checks; own scripts pass (run 015a)
