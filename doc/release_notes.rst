@@ -1,30 +1,71 @@
 Release notes
 =============
 
-After release 1.1: run 014, not released
-----------------------------------------
+Release 1.2
+-----------
 
-Run 014 (runs/014_set_gates_by_the_ports.rst) laid the top out again on a
-die one site narrower (420.336 x 560.52 um, 235,606.7 um2), which meets the
-die-area goal, with the set gates fixed beside their input ports, setup
-repair before the clock stage moves gated branches, a spaced spine, and a
-routed stage that repairs broken slew and capacitance limits. Its whole
-sign-off run at commit 06c2769 read SIGNOFF FAIL on the electrical check
-alone: one net reads 346.1 ps of slew against 320 ps at SS. The own scripts
-pass on that layout, and ``make handoff`` built all 47 views from it.
-A trial with the limits stage aiming at 224 ps (707c07f, reverted in
-d42c1f8) read the same failure. The design is not signed off, and no
-release was made from these layouts. ``signoff/pending`` is empty.
+Release 1.2 hands over the top's layout of run 015
+(runs/015_case_held_nets.rst), built at commit 979cd63, with the lane and
+the combine partition of run 012, which have not changed since. All three
+levels are signed off:
 
-.. list-table:: Open after run 014
+.. list-table::
    :header-rows: 1
 
-   * - Item
-     - Figure
-     - Limit
-   * - the top's slew at SS, sign-off electrical check (06c2769)
-     - 346.1 ps at ``load_slew24562/A``, 344.1 ps at ``load_slew10592/Y``
-     - 320 ps
+   * - Level
+     - Whole run
+     - Release run
+   * - fre_lane
+     - SIGNOFF PASS, 27 checks (run 012, a1d0845)
+     - SIGNOFF PASS, 28 checks (979cd63)
+   * - fre_combine
+     - SIGNOFF PASS, 27 checks (run 012, a1d0845)
+     - SIGNOFF PASS, 28 checks (979cd63)
+   * - fre_top
+     - SIGNOFF PASS, 28 checks (run 015, 979cd63)
+     - SIGNOFF PASS, 29 checks (979cd63)
+
+The console outputs are in runs/signoff/. The own scripts pass on these
+layouts (flat timing at SS, TT and FF in both modes, the targets of every
+level, the four-state reset check and scan shift), and ``make handoff``
+built all 47 views from them. ``signoff/pending`` is empty. The figures come
+from these runs, not from one ``make signoff`` call: the partitions' whole
+runs are those of run 012, on layouts that the committed flow rebuilds
+unchanged.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Run 014 (runs/014_set_gates_by_the_ports.rst): the top's die is one site
+  narrower (420.336 x 560.52 um, 235,606.7 um2), which meets the die-area
+  goal; the tile parameters' eight set gates stand beside the input ports
+  that open them; the clock stage repairs setup before it moves gated
+  branches, and spaces the spine's nets; a routed stage repairs broken
+  slew and capacitance limits.
+- Run 015: that routed stage also measures the nets that case analysis
+  holds (the ``test_mode`` tree), which the layout's timing gave no slew.
+  One driver there, an ``HB1xp67`` on 67 um of M5, became a ``BUFx2``; its
+  net had read 346.1 ps against 320 ps at SS in run 014's sign-off, and the
+  worst slew now reads 280.9 ps.
+- The port budgets, the I/O reference per corner (481.5 ps at SS, 381.0 ps
+  at TT and 328.3 ps at FF on ``clk_core``) and the clock figures are in
+  :doc:`integration` and :doc:`clocking`.
+
+The contents of the hand-off and the known limits are those of release 1.0
+below.
+
+Open items
+~~~~~~~~~~
+
+- Thin margins: sign-off hold +2.2 ps at the top, port skew at FF 41.2 of
+  44.4 ps, skew across the hierarchy at FF 91.1 of 100 ps in flat timing.
+- Flat timing puts the lanes' registers 17 to 21 ps after the top's at SS,
+  while the clock reports put them within 5.3 ps of the top's mean; the
+  cause was not traced.
+- The top's GDS is not reproduced byte for byte: two builds of the same
+  commit gave the same DEF and GDS files with different checksums. The
+  GDS merge likely writes the time of writing into the library header;
+  this was not verified.
 
 Release 1.1
 -----------

@@ -95,6 +95,12 @@ Static drop 0.972% on VDD and 0.973% on VSS (limit 1.5%), port skew on
 ``clk_core`` 38.4 ps at SS and 41.2 ps at FF (limit 44.4 ps), as in 014d.
 The whole console output is in runs/signoff/fre_top.txt.
 
+``signoff run --release`` of each level in the same checkout at 979cd63
+read SIGNOFF PASS: the top 29 checks (9,673 s at ``-j 6``, DRC on 491 of the
+die's 2,451 windows), the lane 28 (4,179 s at ``-j 4``) and the combine 28
+(2,815 s at ``-j 4``). Their console outputs are in
+runs/signoff/*_release.txt.
+
 The project's own scripts pass on 015a: flat timing at SS, TT and FF in
 both modes (6 of 6, with every lane copy's port budgets), the targets of all
 three levels (flat hold buffers 7.09%, top SLVT 8.29%), the four-state
@@ -106,9 +112,10 @@ Not done
 --------
 
 - The partitions' whole runs were not repeated at this commit; their
-  layouts have not changed since run 012, whose whole runs (a1d0845) and
-  release runs (1b018d4, run 013) passed. The figures therefore come from
-  those runs and this one, not from a single ``make signoff``.
+  layouts have not changed since run 012, whose whole runs (a1d0845)
+  passed, and their release runs passed at 979cd63. The figures therefore
+  come from those runs and this one, not from a single ``make signoff``
+  from an empty ``build/``, which was not run.
 - The lanes' registers come 17 to 21 ps after the top's at SS in flat timing,
   while the clock reports put them within 5.3 ps of the top's mean; the
   cause was not traced. Margins stay thin: sign-off hold +2.2 ps, port skew
