@@ -130,3 +130,28 @@ CLOCK_FLAT_LAYOUTS = $(foreach level,$(LEVELS),FLAT_LAYOUT_$(level)=$(CLOCK_LAYO
 clock-reports:
 	-@$(MAKE) --no-print-directory flat-timing $(CLOCK_FLAT_LAYOUTS)
 	@$(MAKE) --no-print-directory $(CLOCK_EXCERPT_FILES)
+
+# The partitions' mean register arrival against the slew at their clock port,
+# at SS (flow/clock_port_slew.tcl): the views' latency assumes an ideal edge.
+CLOCK_SLEW_FILES := $(foreach level,$(PARTITIONS),$(CLOCK_REPORTS)/$(level)/clock_port_slew_slow.txt)
+define clock_slew_rule
+$(CLOCK_REPORTS)/$(1)/clock_port_slew_slow.txt: flow/clock_port_slew.tcl flow/backend.tcl flow/common.tcl FORCE
+	@mkdir -p $$(@D)
+	@$$(call layout_corner,$(1),flow/clock_port_slew.tcl,$(CLOCK_LAYOUT_$(1))/6_final.odb,slow) \
+	  > $$(@D)/clock_port_slew_slow.log 2>&1 && [ -f $$@ ] || \
+	  { tail -n 20 $$(@D)/clock_port_slew_slow.log; echo "$$@: failed"; exit 1; }
+	@cat $$@
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call clock_slew_rule,$(level))))
+
+# the slew that the top's tree brings the partitions' clock pins, at SS
+$(CLOCK_REPORTS)/fre_top/clock_port_slew_slow.txt: flow/clock_port_slew.tcl flow/backend.tcl flow/common.tcl FORCE
+	@mkdir -p $(@D)
+	@$(call layout_top_corner,flow/clock_port_slew.tcl,$(TOP_DIR)/6_final.odb,slow,$(LIB_FILES_slow) $(call top_views,slow),$(CONSTRAINTS)/fre_top.func.sdc) \
+	  > $(@D)/clock_port_slew_slow.log 2>&1 && [ -f $@ ] || \
+	  { tail -n 20 $(@D)/clock_port_slew_slow.log; echo "$@: failed"; exit 1; }
+	@cat $@
+CLOCK_SLEW_FILES += $(CLOCK_REPORTS)/fre_top/clock_port_slew_slow.txt
+
+.PHONY: clock-port-slew
+clock-port-slew: $(CLOCK_SLEW_FILES)
