@@ -240,10 +240,38 @@ arrival at each partition pin, put the lanes' registers -0.4 to +5.3 ps
 from the top's mean at SS and +4.2 to +8.2 ps at FF (the combine +2.1 and
 -5.4 ps). Flat timing, which times the partitions' own trees in place, puts
 the lanes' registers 17 to 21 ps after the top's at SS and 13 to 17 ps after
-it at FF. That
-difference lies between the views' latency and the lanes' trees behind the
-ribs' slew; this run did not trace it, and the skew across the hierarchy at
-FF keeps 8.9 ps of its limit.
+it at FF. Run 015 traced that difference to the clock edge at the
+partitions' clock pins. The views' clock-port latency is measured with an
+ideal edge at the port (the views are written without driving cells), while
+the ribs bring the lanes' ``clk`` pins slews of 87.3, 92.5, 97.9 and 87.6 ps
+at SS (lanes 0 to 3) and the combine's 27.4 ps. Timed alone at SS with an
+input slew set on ``clk``, the routed lane's mean register arrival reads as
+below (``make clock-port-slew``, excerpt in ``runs/clock/clock_port_slew.txt``;
+the combine reads 267.8 ps at 0 ps and 275.7 ps at 30 ps):
+
+.. list-table:: The lane's mean register arrival against the slew at its clock port, SS (run 015, layout of run 012)
+   :header-rows: 1
+
+   * - Slew at ``clk``
+     - 0 ps
+     - 30 ps
+     - 60 ps
+     - 90 ps
+     - 100 ps
+   * - Mean mid arrival
+     - 260.8 ps
+     - 268.7 ps
+     - 273.5 ps
+     - 277.2 ps
+     - 278.1 ps
+
+At the lanes' 87 to 98 ps that is 16 to 17 ps later than the view's
+260.8 ps, which is the gap between the clock reports (486.8, 486.4, 481.1
+and 482.8 ps, latency plus pin arrival) and flat timing (502.9, 502.9,
+498.1 and 498.9 ps); the combine's smaller slew leaves it 7.2 ps apart.
+Flat timing is the one that counts the edge; the clock reports' column
+"sum - top" understates the lanes by that much, and was not changed. The
+skew across the hierarchy at FF keeps 8.9 ps of its limit.
 
 ``make clock-reports`` times each level alone from its
 routed database and extracted parasitics, with the constraints of one mode

@@ -59,9 +59,10 @@ Open items
 
 - Thin margins: sign-off hold +2.2 ps at the top, port skew at FF 41.2 of
   44.4 ps, skew across the hierarchy at FF 91.1 of 100 ps in flat timing.
-- Flat timing puts the lanes' registers 17 to 21 ps after the top's at SS,
-  while the clock reports put them within 5.3 ps of the top's mean; the
-  cause was not traced.
+- The clock reports put the lanes' registers 16 to 17 ps earlier than flat
+  timing at SS: the views' clock-port latency assumes an ideal edge, and the
+  ribs bring the lanes' clock pins 87 to 98 ps of slew (:doc:`clocking`).
+  Flat timing counts it and passes; the reports were not changed.
 - The top's GDS is not reproduced byte for byte: two builds of the same
   commit gave the same DEF and GDS files with different checksums. The
   GDS merge likely writes the time of writing into the library header;

@@ -116,9 +116,13 @@ Not done
   passed, and their release runs passed at 979cd63. The figures therefore
   come from those runs and this one, not from a single ``make signoff``
   from an empty ``build/``, which was not run.
-- The lanes' registers come 17 to 21 ps after the top's at SS in flat timing,
-  while the clock reports put them within 5.3 ps of the top's mean; the
-  cause was not traced. Margins stay thin: sign-off hold +2.2 ps, port skew
+- The clock reports put the lanes' registers 16 to 17 ps earlier than flat
+  timing at SS. Traced here: the views' clock-port latency is measured with
+  an ideal edge, and the ribs bring the lanes' clock pins 87 to 98 ps of
+  slew; the lane alone reads 260.8 ps at 0 ps and 277.2 ps at 90 ps of
+  input slew (``make clock-port-slew``, runs/clock/clock_port_slew.txt; table
+  in the clocking notes, section Clock distribution as built). The clock
+  reports were not changed. Margins stay thin: sign-off hold +2.2 ps, port skew
   at FF 41.2 of 44.4 ps, skew across the hierarchy at FF 8.9 ps under its
   limit.
 - The top's GDS is still not reproduced byte for byte: the two builds of

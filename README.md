@@ -53,8 +53,10 @@ commit (the whole runs alone took 56, 36 and 113 minutes for the lane,
 the combine and the top), so the closure issue's own test of done is not
 yet met; margins are thin (sign-off hold +2.2 ps, port skew at FF 41.2 of
 44.4 ps, skew across the hierarchy at FF 8.9 ps under its limit), the
-lanes' registers come 17 to 21 ps after the top's in flat timing against
-5.3 ps in the clock reports (not traced), and the top's GDS is not
+clock reports put the lanes' registers 16 to 17 ps earlier than flat
+timing does, because the views' latency assumes an ideal edge where the
+ribs bring 87 to 98 ps of slew (traced in run 015; the reports are
+unchanged), and the top's GDS is not
 reproduced byte for byte (same DEF, another checksum).
 
 Figures: the partitions' come from run 012 (one `make signoff` in a clean
@@ -117,7 +119,8 @@ flat-timing` (the top with its partitions in place, every corner and mode),
 of each, recorded, and the own scripts), `make top-ir` (the top's static
 drop as sign-off reads it, on the routed or, with `IR_STAGE=3_place`, the
 placed top), `make handoff` (every hand-off view into `build/handoff/`),
-`make clock-reports`, `make checks` (the four-state reset check,
+`make clock-reports`, `make clock-port-slew` (the partitions' register
+arrival against the slew at their clock port), `make checks` (the four-state reset check,
 scan shift and target scripts), and
 `python3 model/fre_model.py cases` to regenerate the test cases after a
 change of TW_BITS.
