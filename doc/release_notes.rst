@@ -6,8 +6,10 @@ Release 1.2
 
 Release 1.2 hands over the top's layout of run 015
 (runs/015_case_held_nets.rst), built at commit 979cd63, with the lane and
-the combine partition of run 012, which have not changed since. All three
-levels are signed off:
+the combine partition of run 012, which have not changed since. Its commit
+is 979cd63; the commits after it add run records, documents and one report
+target (``make clock-port-slew``), and change no layout. All three levels
+are signed off:
 
 .. list-table::
    :header-rows: 1
