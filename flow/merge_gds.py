@@ -122,7 +122,11 @@ def main():
         if cell.cell_index() not in keep:
             layout.delete_cell(cell.cell_index())
 
-    layout.write(arguments.output)
+    # No write time in the library and structure headers, so that the same
+    # DEF gives the same file.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(arguments.output, save)
     print(f"merge_gds: {arguments.output}, top {arguments.top}, {len(keep) - 1} cells under it")
     return 0
 
