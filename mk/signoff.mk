@@ -38,3 +38,23 @@ signoff-runs:
 
 signoff: signoff-layout
 	$(MAKE) --no-print-directory signoff-runs
+
+# The console outputs kept in runs/signoff/, from the whole runs and, where
+# they were made with RELEASE_DIR, the release runs. Each is the run's console
+# under one added first line, less the lock check's line, which names the
+# lock's folder outside this repository (sign-off compares the lock only
+# where that folder stands beside the checkout).
+RELEASE_DIR ?=
+CONSOLE_DIR := runs/signoff
+keep_console = { echo "\# console of $(2), kept by make signoff-consoles (the lock check's line left out)"; \
+  grep -v '^N/A   lock ' $(1); } > $(3)
+
+.PHONY: signoff-consoles
+signoff-consoles:
+	@for level in $(LEVELS); do \
+	  test -s $(SIGNOFF_DIR)/console/$$level.txt || { echo "signoff-consoles: no console for $$level"; exit 1; }; \
+	  $(call keep_console,$(SIGNOFF_DIR)/console/$$level.txt,make signoff-$$level,$(CONSOLE_DIR)/$$level.txt); \
+	  if [ -n "$(RELEASE_DIR)" ] && [ -s $(RELEASE_DIR)/console/$$level.txt ]; then \
+	    $(call keep_console,$(RELEASE_DIR)/console/$$level.txt,signoff run --release for $$level,$(CONSOLE_DIR)/$${level}_release.txt); \
+	  fi; \
+	done
