@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 hands over the layouts of run 016
+(runs/016_one_make_signoff.rst), built at commit a714db9 by one ``make
+signoff`` in a fresh clone with an empty ``build/``. Its commit is a714db9;
+the commits after it add console outputs, run records and documents, and
+one target that copies consoles (``make signoff-consoles``). They change no
+layout. All three levels are signed off from that one call:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run (``--record``)
+     - Release run
+   * - fre_lane
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - fre_combine
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - fre_top
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+
+The own scripts passed in the same call (flat timing at SS, TT and FF in
+both modes with every lane copy's port budgets, the targets of every level,
+the four-state reset check and scan shift). ``make handoff`` built all 47
+views from the same build. ``signoff/pending`` is empty.
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The GDS merge writes no time stamps, so the same DEF now gives the same
+  GDS. The GDS files of release 1.2 differ from these only in the library
+  and structure headers' write times (203 records of the combine's GDS,
+  compared record by record for the combine only). Every DEF, SPEF and
+  database is the same as in release 1.2, byte for byte.
+- The figures are those of release 1.2.
+
+Open items
+~~~~~~~~~~
+
+- Thin margins: sign-off hold +2.2 ps at the top, port skew at FF 41.2 of
+  44.4 ps, skew across the hierarchy at FF 91.1 of 100 ps in flat timing.
+- The clock reports put the lanes' registers 16 to 17 ps earlier than flat
+  timing at SS (:doc:`clocking`); flat timing counts the clock-port slew
+  and passes.
+- The lock check was not applicable in run 016's runs, since no lock stood
+  beside the clone.
+
 Release 1.2
 -----------
 
@@ -27,7 +79,8 @@ are signed off:
      - SIGNOFF PASS, 28 checks (run 015, 979cd63)
      - SIGNOFF PASS, 29 checks (979cd63)
 
-The console outputs are in runs/signoff/. The own scripts pass on these
+The console outputs were in runs/signoff/ at 91d26ba; run 016's replace
+them since. The own scripts pass on these
 layouts (flat timing at SS, TT and FF in both modes, the targets of every
 level, the four-state reset check and scan shift), and ``make handoff``
 built all 47 views from them. ``signoff/pending`` is empty. The figures come
@@ -68,7 +121,7 @@ Open items
 - The top's GDS is not reproduced byte for byte: two builds of the same
   commit gave the same DEF and GDS files with different checksums. The
   GDS merge likely writes the time of writing into the library header;
-  this was not verified.
+  this was not verified here. Release 1.3 verified it and removed it.
 
 Release 1.1
 -----------

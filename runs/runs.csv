@@ -42,3 +42,4 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,06c2769,signoff,26.6,0.0,2.2,135,0,3655.6,26543,limits stage; whole run SIGNOFF FAIL on electrical alone (slew 346.1 ps at load_slew24562/A); die-area goal met; own scripts pass (run 014d)
 2026-12-24,fre_top,707c07f,route,22.1,0.0,5.9,135,0,,,limits stage at 224 ps; sign-off electrical fails on the same net (346.1 ps); reverted in d42c1f8 (run 014e)
 2026-12-24,fre_top,979cd63,signoff,26.6,0.0,2.2,135,0,3655.6,26543,limits stage mends the test_mode tree (net10515 HB1xp67 to BUFx2); whole run SIGNOFF PASS 28 checks; own scripts pass (run 015a)
+2026-12-25,fre_top,a714db9,signoff,26.6,0.0,2.2,135,0,3655.6,26543,one make signoff from an empty build/: SIGNOFF PASS lane 27 combine 27 top 28; release runs 28/28/29; own scripts pass; GDS without time stamps (run 016)
