@@ -1,7 +1,7 @@
 # Mean register arrival of a routed partition against the slew at its clock
-# port, at one corner. The views' clock-port latency (flow/routed_view.tcl)
-# is measured with an ideal edge at the port, while the top's tree brings
-# the port a slower one; this table shows what that edge costs.
+# port at one corner, or for the top the slew that its tree brings each
+# partition's clock pin. The views' clock-port latency (flow/routed_view.tcl)
+# is measured at a design slew, which these figures size.
 
 source [file join [file dirname [info script]] backend.tcl]
 

@@ -36,6 +36,18 @@ merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --top $(2) --tech $(KLAYO
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
 	$(call run_stage,$(call merge_gds,$<,$*),6_gds)
 
+# Design slew at each partition's clock port, in ps, by corner. The
+# clock-port latency is measured at it, and flat timing holds every copy's
+# clock pin to it. Flat timing reads the slew at the copy's first clock cell,
+# past the port's own wire (2 ps more for the lane at SS), so each value is
+# the next 5 ps step at least 2 ps above the worst copy there.
+CLOCK_PORT_SLEW_fre_lane_slow := 105
+CLOCK_PORT_SLEW_fre_lane_typical := 95
+CLOCK_PORT_SLEW_fre_lane_fast := 95
+CLOCK_PORT_SLEW_fre_combine_slow := 35
+CLOCK_PORT_SLEW_fre_combine_typical := 25
+CLOCK_PORT_SLEW_fre_combine_fast := 25
+
 # Routed views of a partition for the top, each corner in a session of its
 # own, with the clock-port latency of each corner.
 define routed_view_rule

@@ -132,26 +132,30 @@ clock-reports:
 	@$(MAKE) --no-print-directory $(CLOCK_EXCERPT_FILES)
 
 # The partitions' mean register arrival against the slew at their clock port,
-# at SS (flow/clock_port_slew.tcl): the views' latency assumes an ideal edge.
-CLOCK_SLEW_FILES := $(foreach level,$(PARTITIONS),$(CLOCK_REPORTS)/$(level)/clock_port_slew_slow.txt)
+# and the slew that the top's tree brings each partition's clock pin, at
+# every corner (flow/clock_port_slew.tcl). Flat timing holds every copy to
+# the design slews (mk/backend.mk).
 define clock_slew_rule
-$(CLOCK_REPORTS)/$(1)/clock_port_slew_slow.txt: flow/clock_port_slew.tcl flow/backend.tcl flow/common.tcl FORCE
+$(CLOCK_REPORTS)/$(1)/clock_port_slew_$(2).txt: flow/clock_port_slew.tcl flow/backend.tcl flow/common.tcl FORCE
 	@mkdir -p $$(@D)
-	@$$(call layout_corner,$(1),flow/clock_port_slew.tcl,$(CLOCK_LAYOUT_$(1))/6_final.odb,slow) \
-	  > $$(@D)/clock_port_slew_slow.log 2>&1 && [ -f $$@ ] || \
-	  { tail -n 20 $$(@D)/clock_port_slew_slow.log; echo "$$@: failed"; exit 1; }
+	@$$(call layout_corner,$(1),flow/clock_port_slew.tcl,$(CLOCK_LAYOUT_$(1))/6_final.odb,$(2)) \
+	  > $$(@D)/clock_port_slew_$(2).log 2>&1 && [ -f $$@ ] || \
+	  { tail -n 20 $$(@D)/clock_port_slew_$(2).log; echo "$$@: failed"; exit 1; }
 	@cat $$@
 endef
-$(foreach level,$(PARTITIONS),$(eval $(call clock_slew_rule,$(level))))
+$(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call clock_slew_rule,$(level),$(corner)))))
 
-# the slew that the top's tree brings the partitions' clock pins, at SS
-$(CLOCK_REPORTS)/fre_top/clock_port_slew_slow.txt: flow/clock_port_slew.tcl flow/backend.tcl flow/common.tcl FORCE
-	@mkdir -p $(@D)
-	@$(call layout_top_corner,flow/clock_port_slew.tcl,$(TOP_DIR)/6_final.odb,slow,$(LIB_FILES_slow) $(call top_views,slow),$(CONSTRAINTS)/fre_top.func.sdc) \
-	  > $(@D)/clock_port_slew_slow.log 2>&1 && [ -f $@ ] || \
-	  { tail -n 20 $(@D)/clock_port_slew_slow.log; echo "$@: failed"; exit 1; }
-	@cat $@
-CLOCK_SLEW_FILES += $(CLOCK_REPORTS)/fre_top/clock_port_slew_slow.txt
+define top_clock_slew_rule
+$(CLOCK_REPORTS)/fre_top/clock_port_slew_$(1).txt: flow/clock_port_slew.tcl flow/backend.tcl flow/common.tcl FORCE
+	@mkdir -p $$(@D)
+	@$$(call layout_top_corner,flow/clock_port_slew.tcl,$$(TOP_DIR)/6_final.odb,$(1),$$(LIB_FILES_$(1)) $$(call top_views,$(1)),$(CONSTRAINTS)/fre_top.func.sdc) \
+	  > $$(@D)/clock_port_slew_$(1).log 2>&1 && [ -f $$@ ] || \
+	  { tail -n 20 $$(@D)/clock_port_slew_$(1).log; echo "$$@: failed"; exit 1; }
+	@cat $$@
+endef
+$(foreach corner,$(CORNERS),$(eval $(call top_clock_slew_rule,$(corner))))
+
+CLOCK_SLEW_FILES := $(foreach level,$(PARTITIONS) fre_top,$(foreach corner,$(CORNERS),$(CLOCK_REPORTS)/$(level)/clock_port_slew_$(corner).txt))
 
 .PHONY: clock-port-slew
 clock-port-slew: $(CLOCK_SLEW_FILES)

@@ -6,8 +6,11 @@ the edge of its budget, so that the top is laid out against the budgets and
 not against what the partition happens to leave. Counted from the mean clock
 arrival at the partition's registers (the latency report beside the view), an
 input must arrive within the outside budget and hold until that mean, and an
-output leaves at the end of the inside budget. The tables keep their shape,
-so a slow edge at a pin still costs the top. Clock arcs stay as they are.
+output leaves at the end of the inside budget. The report takes that mean at
+the design slew of the clock port, so each table meets its target at that
+slew of the clock pin; the view's tables run over the clock pin's transition
+and already carry the rest. The tables keep their shape, so a slow edge at a
+pin still costs the top. Clock arcs stay as they are.
 """
 
 import argparse
@@ -19,28 +22,94 @@ def fail(message):
     sys.exit(f"budget_view: {message}")
 
 
+NUMBER = r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?"
+
+# the axis of a table that runs over the clock pin's transition, by kind of table
+CLOCK_AXES = {"constraint": "related_pin_transition", "delay": "input_net_transition"}
+
+
 def mean_latency(report, corner):
+    """Mean register latency at a corner and the clock-port slew it was taken at."""
     with open(report) as file:
         text = file.read()
-    found = re.search(rf"^\S+\s+{corner}\s+registers mean\s+([-0-9.]+) ps", text, re.M)
+    found = re.search(rf"^\S+\s+{corner}\s+registers mean\s+([-0-9.]+) ps.*$", text, re.M)
     if not found:
         fail(f"no register latency for corner {corner} in {report}")
-    return float(found.group(1))
+    slew = re.search(r"clock-port slew\s+([-0-9.]+) ps", found.group(0))
+    if not slew:
+        fail(f"the latency of corner {corner} in {report} names no clock-port slew")
+    return float(found.group(1)), float(slew.group(1))
 
 
-def shifted(lines, target):
-    """Moves a table so that its first value equals target."""
-    text = "".join(lines)
-    numbers = re.findall(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", text[text.index("values"):])
-    if not numbers:
+def templates(lines):
+    """Variables and indices of each table template, by name."""
+    found = {}
+    name = None
+    for line in lines:
+        start = re.match(r"\s*lu_table_template\((\w+)\)\s*{", line)
+        if start:
+            name = start.group(1)
+            found[name] = {"variables": [], "indices": []}
+            continue
+        if name is None:
+            continue
+        variable = re.match(r"\s*variable_\d\s*:\s*(\w+)\s*;", line)
+        if variable:
+            found[name]["variables"].append(variable.group(1))
+        index = re.match(r'\s*index_\d\s*\(\s*"([^"]*)"\s*\)', line)
+        if index:
+            found[name]["indices"].append([float(value) for value in index.group(1).split(",")])
+        if "}" in line:
+            name = None
+    return found
+
+
+def interpolated(indices, values, point):
+    """Linear value at point along one axis, as the timer reads a table."""
+    if not indices[0] <= point <= indices[-1]:
+        fail(f"clock-port slew {point:g} ps outside the table's index {indices[0]:g} to {indices[-1]:g}")
+    for low, high, below, above in zip(indices, indices[1:], values, values[1:]):
+        if low <= point <= high:
+            return below + (above - below) * (point - low) / (high - low) if high > low else below
+    return values[-1]
+
+
+def anchor_value(text, kind, table_templates, slew):
+    """The table's value at the clock-port slew, its other axis at the first index."""
+    body = text[text.index("values"):]
+    rows = [[float(number) for number in re.findall(NUMBER, row)] for row in re.findall(r'"([^"]*)"', body)]
+    if not rows or not rows[0]:
         fail(f"table without values: {text.strip()[:80]}")
-    offset = target - float(numbers[0])
+    name = re.match(r"\s*\w+\s*\(\s*(\w+)\s*\)", text).group(1)
+    if name == "scalar":
+        return rows[0][0]
+    if name not in table_templates:
+        fail(f"table with the unknown template {name}")
+    template = table_templates[name]
+    if CLOCK_AXES[kind] not in template["variables"]:
+        return rows[0][0]
+    axis = template["variables"].index(CLOCK_AXES[kind])
+    if axis == 0 and len(rows) == 1:
+        line = rows[0]
+    elif axis == 0:
+        line = [row[0] for row in rows]
+    else:
+        line = rows[0]
+    if len(line) != len(template["indices"][axis]):
+        fail(f"table of {len(line)} values along a template index of {len(template['indices'][axis])}: {text.strip()[:80]}")
+    return interpolated(template["indices"][axis], line, slew)
+
+
+def shifted(lines, target, kind, table_templates, slew):
+    """Moves a table so that its value at the clock-port slew equals target."""
+    text = "".join(lines)
+    offset = target - anchor_value(text, kind, table_templates, slew)
 
     def move(match):
         return "%.2f" % (float(match.group(0)) + offset)
 
     head, tail = text[:text.index("values")], text[text.index("values"):]
-    tail = re.sub(r"(?<![\w.])-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?", move, tail)
+    tail = re.sub(rf"(?<![\w.]){NUMBER}", move, tail)
     return head + tail
 
 
@@ -57,7 +126,7 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    mean = mean_latency(args.latency, args.corner)
+    mean, slew = mean_latency(args.latency, args.corner)
     inside = args.period - args.outside
     targets = {
         ("input", "setup_rising"): inside - args.setup_uncertainty - mean,
@@ -67,6 +136,7 @@ def main():
 
     with open(args.view) as file:
         lines = file.readlines()
+    table_templates = templates(lines)
 
     out = []
     counts = {key: 0 for key in targets}
@@ -79,7 +149,7 @@ def main():
             table.append(line)
             depth += line.count("{") - line.count("}")
             if depth == 0:
-                out.append(shifted(table, table_target))
+                out.append(shifted(table, table_target, table_kind, table_templates, slew))
                 table = None
             continue
 
@@ -109,10 +179,11 @@ def main():
             if key in targets:
                 table = [line]
                 table_target = targets[key]
+                table_kind = "delay" if found.group(1).startswith("cell_") else "constraint"
                 counts[key] += 1
                 depth = line.count("{") - line.count("}")
                 if depth == 0:
-                    out.append(shifted(table, table_target))
+                    out.append(shifted(table, table_target, table_kind, table_templates, slew))
                     table = None
                 continue
         out.append(line)
@@ -127,11 +198,12 @@ def main():
     if not name:
         fail(f"no library name in {args.view}")
     header = (f"/* Budget view written by scripts/budget_view.py from {args.view}: register latency "
-              f"{mean:.1f} ps, outside {args.outside:g} ps of {args.period:g} ps. */\n")
+              f"{mean:.1f} ps at a clock-port slew of {slew:g} ps, outside {args.outside:g} ps of {args.period:g} ps. */\n")
     with open(args.output, "w") as file:
         file.write(header + text)
     print(f"{args.output}: {counts[('input', 'setup_rising')]} setup, {counts[('input', 'hold_rising')]} hold and "
-          f"{counts[('output', 'rising_edge', 'late')]} output tables at the budget, latency {mean:.1f} ps")
+          f"{counts[('output', 'rising_edge', 'late')]} output tables at the budget, latency {mean:.1f} ps "
+          f"at {slew:g} ps")
 
 
 if __name__ == "__main__":
