@@ -8,8 +8,9 @@ layout_corners = env LEVEL=$(1) INPUT=$(3) OUTPUT=$@ RESULTS=$(@D) REPORTS=$(@D)
   REPAIR_SETTINGS=tools/repair.tcl ROUTED_REPAIR=tools/routed_repair.tcl SLOW_LIB_FILES="$(LIB_FILES_slow)" FAST_LIB_FILES="$(LIB_FILES_fast)" \
   laypnr -threads $(THREADS) -no_splash -exit $(2)
 
-# run one view of a partition at one corner, without driving cells: LEVEL SCRIPT INPUT CORNER
+# run one view of a partition at one corner, without driving cells and at the
+# design slew on its clock port: LEVEL SCRIPT INPUT CORNER
 layout_corner = env LEVEL=$(1) INPUT=$(3) OUTPUT=$@ RESULTS=$(@D) REPORTS=$(BUILD)/$(1)/reports \
   SDC=$(SDC_$(1)) SDC_WITHOUT_DRIVERS=1 BLOCK_LEFS="$(BLOCK_LEFS_$(1))" BLOCK_LIBS="" \
-  LIB_FILES="$(LIB_FILES_$(4))" CORNER=$(4) SPEF=$(BUILD)/$(1)/6_final.spef \
+  LIB_FILES="$(LIB_FILES_$(4))" CORNER=$(4) SPEF=$(BUILD)/$(1)/6_final.spef CLOCK_PORT_SLEW=$(CLOCK_PORT_SLEW_$(1)_$(4)) \
   laypnr -threads $(THREADS) -no_splash -exit $(2)

@@ -59,6 +59,10 @@ $(CHECKS_DIR)/vt_variants.v: tb/scan/vt_variants.py
 	@mkdir -p $(@D)
 	$(PYTHON) tb/scan/vt_variants.py $(KIT_MODELS) --output $@
 
+# The top's chains are stitched again by clock branch at the clock stage, and
+# that stage lists them apart.
+scan_report = $(firstword $(wildcard $(BUILD)/$(1)/reports/scan_chains_by_clock.txt) $(BUILD)/$(1)/reports/scan_chains.txt)
+
 # netlist and chain table of a level: LEVEL, partition tables as MODULE=JSON, partition abstracts
 define scan_chains
 	@def="$(call layout_def,$(1))"; \
@@ -69,7 +73,7 @@ define scan_chains
 	  $(OPENROAD) -no_splash -exit scripts/write_netlist.tcl > $(CHECKS_DIR)/$(1)/write_netlist.log 2>&1 \
 	  || { tail -n 20 $(CHECKS_DIR)/$(1)/write_netlist.log; exit 1; }
 	$(PYTHON) tb/scan/scan_chains.py --netlist $(CHECKS_DIR)/$(1)/netlist.v --top $(1) \
-	  --report $(BUILD)/$(1)/reports/scan_chains.txt $(foreach table,$(2),--partition $(table)) \
+	  --report $(call scan_report,$(1)) $(foreach table,$(2),--partition $(table)) \
 	  --include $(CHECKS_DIR)/$(1)/scan_chains.svh --json $(CHECKS_DIR)/$(1)/scan_chains.json
 endef
 

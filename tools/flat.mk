@@ -4,6 +4,7 @@
 # flat timing at one corner in one mode: CORNER MODE
 flat_timing = env CORNER=$(1) MODE=$(2) TOP=$(FLAT_TOP) OUTPUT=$(@D) LIB_FILES="$(LIB_FILES_$(1))" \
   NETLISTS="$(FLAT_NETLISTS)" DEFS="$(FLAT_DEFS)" SPEFS="$(FLAT_SPEFS)" SDC=$(CONSTRAINTS)/$(FLAT_TOP).$(2).sdc \
+  CLOCK_PORT_SLEWS="$(call flat_clock_port_slews,$(1))" CLOCK_GENERATORS='$(FLAT_CLOCK_GENERATORS)' \
   laypnr -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl
 
 # one partition alone under its own constraints: LEVEL CORNER MODE
