@@ -24,6 +24,13 @@ FLAT_DEFS = $(foreach level,$(LEVELS),$(level)=$(FLAT_DEF_$(level)))
 FLAT_SPEFS = $(foreach level,$(LEVELS),$(level)=$(FLAT_SPEF_$(level)))
 FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)-$(mode)))
 
+# registers that make a clock, by instance, listed apart from skew and insertion
+FLAT_CLOCK_GENERATORS := u_clock_reset.divider$$_DFF_P_
+
+# design slew at each partition's clock port at a corner (mk/backend.mk), which
+# every copy's clock pin is held to
+flat_clock_port_slews = $(foreach level,$(PARTITIONS),$(level)=$(CLOCK_PORT_SLEW_$(level)_$(1)))
+
 .PHONY: flat-timing flat-netlists flat-partition-ports $(addprefix flat-,$(FLAT_RUNS))
 
 # netlist of each level, written afresh from its DEF at every call

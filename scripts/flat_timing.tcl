@@ -9,13 +9,14 @@ set defs [dict create {*}[string map {= " "} $::env(DEFS)]]
 file mkdir $output
 
 # The specification's limits, in ps. Insertion delay is judged at SS and skew
-# at SS and FF, both in the functional mode.
-set insertion_limits {clk_core 595 clk_ctrl 714}
+# at SS and FF, in both modes. While the chains shift, the port clock reaches
+# every register through the core clock's tree and takes its limit.
+set insertion_limits {clk_core 595 clk_ctrl 714 clk_shift 595}
 set insertion_corners {slow}
 set hierarchy_skew_limit 100
 set partition_skew_limit 80
 set skew_corners {slow fast}
-set clock_mode func
+set clock_modes {func shift}
 
 # Partition port budgets outside the partition, in ps, as the partitions' port
 # constraints set them in each mode; the rest of the cycle is the inside
@@ -326,13 +327,38 @@ close $out
 # late, and their mean; the report prints '(CLOCK ^) r EARLY:LATE f ...'.
 # A register that makes a generated clock (the divider) taps the tree early
 # on purpose, so it is listed apart and not counted in skew or insertion.
+# The registers named as clock generators (CLOCK_GENERATORS, by instance)
+# are listed apart. In the functional mode every register behind a generated
+# clock must be named. The shift mode makes no generated clock, and a named
+# register that is a scan flop then shifts with the chains and counts.
+set generators {}
+if {[info exists ::env(CLOCK_GENERATORS)]} {
+  set generators $::env(CLOCK_GENERATORS)
+}
 set dividers {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     foreach pin [get_fanin -to $source -startpoints_only] {
       if {[get_property $pin is_register_clock]} {
-        lappend dividers [get_full_name $pin]
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {$name ni $generators} {
+          fail "$name makes [get_name $clock] but is not named in CLOCK_GENERATORS"
+        }
       }
+    }
+  }
+}
+foreach name $generators {
+  set cell [get_cells -quiet $name]
+  if {$cell eq ""} {
+    fail "clock generator $name not found"
+  }
+  if {$mode eq "shift" && [string match SDF* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]} {
+      lappend dividers [get_full_name $pin]
     }
   }
 }
@@ -456,7 +482,7 @@ foreach entry [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
   lassign $entry mid clock pin
   puts $out [format "  %-9s %-70s %8.1f" $clock $pin $mid]
 }
-puts $out "\nregisters that make a generated clock, left out above"
+puts $out "\nregisters that make a clock, left out above"
 dict for {pin arrivals} $divider_arrivals {
   dict for {clock record} $arrivals {
     puts $out [format "  %-9s %-70s %8.1f" $clock $pin [lindex $record 4]]
@@ -600,6 +626,56 @@ dict for {inst module} $partitions {
 }
 close $out
 
+# clock-port slew
+# The partitions' clock-port latencies, and the budget views made from them,
+# are taken at a design slew on the clock port, so the edge that the top
+# brings each copy's clock pin must be no slower. A hierarchical pin has no
+# slew of its own, so the copy's cells on that net stand for it: they see the
+# port's edge and the short wire behind it, which errs on the safe side.
+if {![info exists ::env(CLOCK_PORT_SLEWS)]} {
+  fail "no design clock-port slews given (CLOCK_PORT_SLEWS)"
+}
+set slew_limits {}
+foreach item $::env(CLOCK_PORT_SLEWS) {
+  if {![regexp {^([^=]+)=(.*)$} $item -> module limit]} {
+    fail "unparsed design clock-port slew '$item'"
+  }
+  dict set slew_limits $module $limit
+}
+set slew_lines [list "clock-port slew at each copy's clock pin, limit by design"]
+set slew_misses {}
+dict for {inst module} $partitions {
+  set limit [expr {[dict exists $slew_limits $module] ? [dict get $slew_limits $module] : ""}]
+  set slews {}
+  set hpin [get_pins -quiet $inst/clk]
+  if {$hpin ne ""} {
+    foreach pin [get_fanout -from $hpin -pin_levels 1] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_hierarchical]
+          && [owner [get_full_name $pin]] eq $inst} {
+        set slew [get_property $pin slew_max]
+        if {[finite $slew]} {
+          lappend slews $slew
+        }
+      }
+    }
+  }
+  if {![llength $slews]} {
+    lappend slew_lines [format "  %-10s no slew at the clock pin, limit %s ps" $inst $limit]
+    lappend slew_misses "$inst: no slew found at its clock pin"
+    continue
+  }
+  set slew [tcl::mathfunc::max {*}$slews]
+  if {![string is double -strict $limit]} {
+    lappend slew_lines [format "  %-10s clk slew %.1f ps, no design limit" $inst $slew]
+    lappend slew_misses "$inst: no design clock-port slew for $module at $corner"
+    continue
+  }
+  lappend slew_lines [format "  %-10s clk slew %.1f ps, limit %s ps" $inst $slew $limit]
+  if {$slew > $limit} {
+    lappend slew_misses [format "%s clock-port slew %.1f ps, over the design %s ps" $inst $slew $limit]
+  }
+}
+
 # summary
 set misses $missed_annotation
 if {[llength $missed_annotation] > 20} {
@@ -643,7 +719,7 @@ foreach clock $clocks {
   lassign [spread [select [list $clock] $regions {flop sram}]] count low mean high skew earliest latest
   set text [format "%s: %d sinks, mid arrival %.1f to %.1f ps (mean %.1f), insertion %.1f ps (latest late)" \
     $clock $count $low $high $mean $latest]
-  if {$mode eq $clock_mode && $corner in $insertion_corners && [dict exists $insertion_limits $clock]} {
+  if {$mode in $clock_modes && $corner in $insertion_corners && [dict exists $insertion_limits $clock]} {
     set limit [dict get $insertion_limits $clock]
     append text ", limit $limit"
     if {$latest > $limit} {
@@ -682,7 +758,7 @@ foreach clock $clocks {
       lappend ported [lindex $record 4]
     }
   }
-  if {[llength $ported] && $mode eq $clock_mode} {
+  if {[llength $ported] && $mode in $clock_modes} {
     append text [format ", over its %d port registers %.1f ps" [llength $ported] \
       [expr {[tcl::mathop::+ {*}$ported] / [llength $ported]}]]
   }
@@ -694,7 +770,7 @@ foreach clock $clocks {
   }
 }
 set text [format "skew across the hierarchy %.1f ps (every clock, every register and SRAM clock pin)" $hierarchy_skew]
-set judged [expr {$mode eq $clock_mode && $corner in $skew_corners}]
+set judged [expr {$mode in $clock_modes && $corner in $skew_corners}]
 if {$judged} {
   append text ", limit $hierarchy_skew_limit"
   if {$hierarchy_skew > $hierarchy_skew_limit} {
@@ -715,12 +791,16 @@ dict for {inst module} $partitions {
 }
 dict for {pin arrivals} $divider_arrivals {
   dict for {clock record} $arrivals {
-    lappend lines [format "  %s left out, the register of a generated clock (%s at %.1f ps)" $pin $clock [lindex $record 4]]
+    lappend lines [format "  %s left out, a register that makes a clock (%s at %.1f ps)" $pin $clock [lindex $record 4]]
   }
 }
 if {[llength $unclocked]} {
   lappend misses "[llength $unclocked] register clock pins get no rising clock edge"
 }
+
+lappend lines ""
+lappend lines {*}$slew_lines
+lappend misses {*}$slew_misses
 
 lappend lines ""
 lappend lines "port budgets, slack in ps outside and inside each copy (worst port in brackets)"
