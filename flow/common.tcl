@@ -130,6 +130,8 @@ set clock_layers M2-M6
 
 # flops that may not end a scan chain, by instance name
 set scan_not_last ""
+# flops that stay off the chains, by instance name
+set scan_excluded {}
 # least distance in um between the centres of two pins on one edge, a track
 # of the pin layers
 set pin_clearance 0.1

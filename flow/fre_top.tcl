@@ -138,6 +138,12 @@ set repair_reachable_ends 1
 # first stages of the synchronizers
 set scan_not_last {\.stage1\$}
 
+# The control clock's divider taps the tree some 300 ps early. On a chain it
+# was the earliest register of the shift mode by that much (156.6 ps at SS,
+# the next at 462.6 ps) and its successor needed a chain of hold buffers.
+# It stays a plain flop, since the shift mode bypasses the clock it makes.
+set scan_excluded [list {u_clock_reset.divider$_DFF_P_}]
+
 # clock tree
 
 # The tree builder clocks the top's own registers. The partitions' clock pins

@@ -22,10 +22,15 @@ proc scan_twin {name} {
 
 set swapped 0
 set kept {}
+set excluded {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {![regexp {^(DFF|SDF|DHL|DLL)} $name]} {
+    continue
+  }
+  if {[$inst getName] in $scan_excluded} {
+    lappend excluded "[$inst getName] $name"
     continue
   }
   set twin [scan_twin $name]
@@ -69,12 +74,19 @@ foreach inst [[block] getInsts] {
   }
 }
 
+if {[llength $excluded] != [llength $scan_excluded]} {
+  error "[llength $scan_excluded] flops to stay off the chains, [llength $excluded] found"
+}
+
 global_connect
 
 set out [open $reports/scan_insert.txt w]
 puts $out "scan flops $swapped, clock gates on scan_en $gates, other sequential cells [llength $kept]"
 foreach line $kept {
   puts $out "  not swapped: $line"
+}
+foreach line $excluded {
+  puts $out "  off the chains: $line"
 }
 close $out
 puts "scan flops $swapped, clock gates on scan_en $gates, other sequential cells [llength $kept]"

@@ -19,3 +19,5 @@ close $out
 set name [file rootname [file tail $::env(OUTPUT)]]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${name}_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${name}_hold.txt
+report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 -format full_clock_expanded \
+  > $reports/${name}_hold_worst50.txt

@@ -170,7 +170,12 @@ dict set drivers $combine $driver
 # from the wires beside it, and the lanes' registers came 20 to 26 ps after
 # the top's at SS and FF (flat skew across the hierarchy 112.0 ps at FF). The
 # spine and rib nets keep twice the layers' spacing.
-create_ndr -name clock_spine -spacing {M2:M7 *2}
+# They also take twice the width. The run from the root to the middle had
+# 3.26 kohm and 72.7 ps at SS (run 016), and once the partitions' views gave
+# their latency at the clock pins' slew, the top's registers took a fourth
+# pad at the root to wait for the lanes. At double width the trial global
+# route brought the lanes' clock pins some 21 ps earlier (run 017).
+create_ndr -name clock_spine -spacing {M2:M7 *2} -width {M2:M7 *2}
 foreach net [[block] getNets] {
   if {[regexp {^clknet_(spine|rib)_} [$net getName]]} {
     assign_ndr -ndr clock_spine -net [$net getName]
@@ -453,6 +458,10 @@ foreach inst [[block] getInsts] {
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# scan chains by clock branch
+source [file join [file dirname [info script]] scan_by_clock.tcl]
+stitch_by_clock $reports/scan_chains.txt $reports/scan_chains_by_clock.txt
 
 # constraints against the built tree
 read_built_constraints

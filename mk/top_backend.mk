@@ -55,7 +55,7 @@ $(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_5_port_gates.odb flow/global_place
 	$(call run_stage,$(call layout,fre_top,flow/global_place.tcl,$<),3_1_global_place)
 
 # clock tree: the top's registers, then the spine to the partitions
-$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/3_place.odb flow/top_cts.tcl flow/top_clock.tcl flow/scan_by_clock.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/top_cts.tcl,$<),4_cts)
 
 $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_cts.odb flow/global_route.tcl $(TOP_BACKEND_SETTINGS) FORCE
@@ -82,6 +82,8 @@ define top_clock_rule
 $(TOP_DIR)/clock/$(1)_$(2).txt: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef flow/top_arrivals.tcl flow/top_clock.tcl \
   $(TOP_BACKEND_SETTINGS) $(call top_views,$(2)) FORCE
 	$$(call run_stage,$$(call layout_top_corner,flow/top_arrivals.tcl,$(TOP_DIR)/6_final.odb,$(2),$$(LIB_FILES_$(2)) $$(call top_views,$(2)),$(CONSTRAINTS)/fre_top.$(1).sdc),$(1)_$(2))
+	@python3 scripts/hold_ends.py $(TOP_DIR)/clock/$(1)_$(2)_hold_worst50.txt --title "fre_top, $(1), $(2)" \
+	  --output $(TOP_DIR)/clock/$(1)_$(2)_hold_ends.txt
 
 $(TOP_DIR)/clock/$(1)_$(2).txt: private export CLOCK_PORT_LATENCY = $(TOP_PORT_LATENCY)
 endef
