@@ -173,14 +173,20 @@ set rib_rise 5.94
 # top's mean register arrival. Pads go in front of a rib driver for the
 # coarse part, and the driver takes the size of these that comes closest.
 set spine_tolerance 3.0
+# The top's registers lead the partitions' by about this much at SS, within
+# half the step of one root pad, both in ps (top_cts.tcl, balance at SS).
+set root_lead 10.0
+set root_pad_step 15.5
 # A gate's registers may come this far after their clock's mean, in ps, at SS
 # on the trial global route (top_cts.tcl, gated branches).
 set gate_tolerance 8.0
 # setup slack in ps that a gate's enable keeps when the gate moves earlier
 set gate_enable_margin 30.0
+# The smaller drivers break the design slew at the clock pins: BUFx4f gave
+# lane 2 137.0 ps against 105 and the combine 42.3 ps against 35 in flat
+# timing (run 017g).
 set rib_drivers {}
-foreach size {BUFx4f_ASAP7_75t BUFx5_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t \
-                BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t} {
+foreach size {BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t} {
   foreach vt {SL L R} {
     lappend rib_drivers ${size}_$vt
   }

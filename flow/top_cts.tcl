@@ -169,13 +169,11 @@ dict set drivers $combine $driver
 # 64.0 fF on its 272 um of M7, against 50.3 fF in run 012 on the same track,
 # from the wires beside it, and the lanes' registers came 20 to 26 ps after
 # the top's at SS and FF (flat skew across the hierarchy 112.0 ps at FF). The
-# spine and rib nets keep twice the layers' spacing.
-# They also take twice the width. The run from the root to the middle had
-# 3.26 kohm and 72.7 ps at SS (run 016), and once the partitions' views gave
-# their latency at the clock pins' slew, the top's registers took a fourth
-# pad at the root to wait for the lanes. At double width the trial global
-# route brought the lanes' clock pins some 21 ps earlier (run 017).
-create_ndr -name clock_spine -spacing {M2:M7 *2} -width {M2:M7 *2}
+# spine and rib nets keep twice the layers' spacing. A rule of double width
+# as well brought the lanes' clock pins 21 ps earlier on the trial global
+# route, but the router keeps wide wires at the least width on this kit, and
+# dropped the spacing with it (run 017e).
+create_ndr -name clock_spine -spacing {M2:M7 *2}
 foreach net [[block] getNets] {
   if {[regexp {^clknet_(spine|rib)_} [$net getName]]} {
     assign_ndr -ndr clock_spine -net [$net getName]
@@ -219,9 +217,14 @@ foreach inst $partitions {
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "register tree: mean %.1f ps at SS, the partitions ask for %.1f ps" $top_mean $needed]
 
+# The pads stop where the top's registers come nearest a little ahead of
+# the partitions' (root_lead), since the top's latest gated branches, the
+# register file's, run some 55 ps after its mean against some 30 ps in a
+# lane, and with the top level with the lanes they took the shift mode's
+# insertion delay to 602.8 ps at SS (run 017g).
 set root_pads 0
 lassign [$tree_root getLocation] x y
-while {$top_mean < $needed - $spine_tolerance && $root_pads < 12} {
+while {$top_mean + $root_pad_step / 2 < $needed - $root_lead && $root_pads < 12} {
   pad_in_front "[$tree_root getName]/A" clock_pad_$root_pads [list [microns $x] [microns $y]]
   incr root_pads
   set top_mean [mean_clock_arrival clk_core slow]
