@@ -41,10 +41,11 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
 # clock pin to it. Flat timing reads the slew at the copy's first clock cell,
 # past the port's own wire (2 ps more for the lane at SS), so each value is
 # the next 5 ps step at least 2 ps above the worst copy there. The lane's
-# value at SS follows the layout of run 017i, where lane 2 read 106.1 ps.
+# values follow the top's later layouts: lane 2 read 106.1 ps at SS in run
+# 017i and 95.4 ps at TT and FF in run 017j.
 CLOCK_PORT_SLEW_fre_lane_slow := 110
-CLOCK_PORT_SLEW_fre_lane_typical := 95
-CLOCK_PORT_SLEW_fre_lane_fast := 95
+CLOCK_PORT_SLEW_fre_lane_typical := 100
+CLOCK_PORT_SLEW_fre_lane_fast := 100
 CLOCK_PORT_SLEW_fre_combine_slow := 35
 CLOCK_PORT_SLEW_fre_combine_typical := 25
 CLOCK_PORT_SLEW_fre_combine_fast := 25
