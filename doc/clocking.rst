@@ -825,7 +825,81 @@ layout of its own:
 
 The share stays open. The scan chains, stitched by location, are the largest
 class, and chains that keep to one gated branch where they can would need
-fewer buffers. That was not tried.
+fewer buffers. That was tried in run 017 (below).
+
+Recovery aims of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 signs off every level, but the top spends a fifth of its own
+cell area on hold buffers and several margins are thin. The next release
+keeps the function, ports, outline and every target above, and aims at the
+figures below. They are aims, not sign-off limits: ``make aims`` reads them
+from the sign-off, flat timing and target reports after those have run,
+prints each as met or missed, and fails only when a report is missing or a
+line cannot be read. Each is judged against a baseline, release 1.3's top
+rebuilt on the partitions' new views. That rebuild was taken to global route
+only (run 017b, 10,830 hold buffers against 9,687), so the baseline column of
+``make aims`` still holds release 1.3's figures (``runs/aims_baseline.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aim
+     - Release 1.3 (run 016)
+   * - the top's own hold buffers under 10% of its own standard-cell area,
+       the partitions' shares not rising, the flat share reported
+     - 19.23%; lane 4.52%, combine 4.13%; flat 7.09%
+   * - sign-off hold slack at FF at least +5 ps in both modes at every level,
+       and flat hold at least +5 ps
+     - top +2.2 ps in the shift mode; flat +2.8 ps in the shift mode
+   * - port skew at the top's port registers at most 40 ps at SS and FF
+     - 38.4 ps and 41.2 ps
+   * - flat skew across the hierarchy at most 90 ps at FF
+     - 91.1 ps
+   * - flat insertion delay at least 10 ps inside 595 ps and 714 ps
+     - 561.5 ps and 580.0 ps; shift mode 594.2 ps
+   * - the I/O reference moves by at most 10 ps at each corner, or the move
+       is stated as an interface change
+     - 481.5 / 381.0 / 328.3 ps at SS / TT / FF
+   * - the top's own power, cells and cell area, and the whole engine's power
+       on the workload, before and after
+     - 5.24 mW, 26,543 cells, 3,655.6 um2; 287.5 mW
+
+The top's own power is the whole engine's less every partition copy's own
+run, since sign-off reports no figure for the top's cells alone.
+
+Chains by clock branch
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location after global placement, so that the
+placer sees them. Once the tree is built, the clock stage stitches the top's
+own chains again (``flow/scan_by_clock.tcl``). It walks down the shift
+clock's tree from the ``clk`` pin, through buffers, clock gates and the
+control clock's mux, and lists the scan flops in the order they are reached.
+At each net it goes on to the child whose flops lie nearest to where it
+stands, a branch counted by the centre of its flops. Cut into the 14 chains,
+this order keeps neighbours on a chain on one leaf buffer wherever it can,
+so that most links share their clock path to the last stage and pay no
+derate. Each chain keeps its scan pins, and a chain that starts far from its
+pin pays a long wire instead, which the shift period allows. The scan links
+came to 22.0 mm, against 18.2 mm by location.
+
+The control clock's divider stays a plain flop. On a chain it was the
+earliest register of the shift mode by 306 ps, and its successor needed a
+chain of hold buffers. The shift mode bypasses the clock that it makes, and
+the chains lose its one flop of coverage.
+
+In the candidate layout of run 017 (017j) the top's own hold buffers fell
+from 9,687 to 6,352, 12.92% of its own cell area, and the flat share from
+7.09% to 5.88%. Buffers on scan links fell to a few dozen. The largest class
+is now the tile parameters' set copies, each taken from a shadow register
+under another gate. The set gates stand beside the input ports, far from
+their registers, so their branches run long wires below the gate, which come
+relatively later at FF than the buffered branches. On the global route of
+run 017e a set copy's late clock arrival at FF came 71 ps after its shadow's
+early one, of which 24 ps was derate paid below the 85 ps of shared path. The sequencer's lane copies and
+the receiver's stations follow. Neither a gate clone beside the registers
+nor a balance struck at FF as well as SS has been tried.
 
 Margins for flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~

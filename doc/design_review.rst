@@ -181,3 +181,70 @@ reproduces the worked example of the specification, passes.
      - sparse run, and the model's worked example (the specification, section
        Tile exponent)
      - fixed, sparse run and model check pass
+
+Recovery of release 1.4
+-----------------------
+
+The recovery job (fewer hold buffers and more margin at the top, on the same
+function, ports and outline) was read against the repository in the same
+way. Cases 15 to 19 come from that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20 8
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - 15
+     - serious
+     - Views written at the slew that the routed top measures at each
+       partition's clock pin would loop the build: the views come from the
+       partitions, the slew from the routed top, and the top's rib pads from
+       the views' latency.
+     - A design clock-port slew per partition and corner is fixed in the
+       build (:doc:`integration`, section Partition clock ports). The views'
+       latency is taken at it, and flat timing fails where the top delivers
+       a slower edge.
+     - flat timing, every corner and mode; seen to fail with the lane's
+       design slew at SS set to 95 ps (u_lane2 at 99.9 ps)
+     - fixed, passes (run 017)
+   * - 16
+     - serious
+     - The set gates moved among their registers lose their enable's setup:
+       the enable from ``s_axis_tuser`` read -24.1 ps at SS (run 014).
+     - The eight set gates stay beside the input ports. A gate moves to an
+       earlier tree net only as far as its enable's slack allows.
+     - the clock stage's log and sign-off slack
+     - unchanged, passes
+   * - 17
+     - serious
+     - A lockup latch is no link for the chain tracer of the scan test, so
+       the scan shift check would fail every chain that crosses from one
+       clock branch to another through one.
+     - The chains are stitched again by clock branch without lockup latches,
+       so the tracer sees flop-to-flop links only. A tracer that takes a
+       latch as a link with no shift cycle is still to be written.
+     - scan shift test of every level on the routed netlists
+     - open: no latch used, tracer unchanged
+   * - 18
+     - serious
+     - Views with more latency move the top's tree, and with it the I/O
+       reference that the parent's clocks must meet.
+     - The aims bound the reference's move to 10 ps at each corner. The top's
+       root pads stop with its registers about 10 ps ahead of the lanes', and
+       the integration notes give the new reference.
+     - the aims step (make aims) and flat timing
+     - fixed, see run 017
+   * - 19
+     - minor
+     - Aims read from flat and sign-off reports can't be judged before those
+       runs have finished.
+     - The aims step runs in ``make signoff`` after flat timing and the clock
+       reports, and fails on a missing report.
+     - make aims, seen to fail with the top's clocks group removed from a copy
+       of its report
+     - fixed

@@ -159,6 +159,13 @@ the ``clk_core`` reference, their data leaves 20 ps late and has 336 ps, not
 may change 20 ps before the reference, and their path must add those 20 ps
 of delay to meet the engine's minimum input delay of 0.
 
+The table below gives release 1.3's figures, the layouts handed off. The top's layout
+at the head of the repository (run 017, candidate 017l, not yet a release)
+moves the I/O reference by +19.9 / +16.4 / +14.8 ps on ``clk_core`` at SS /
+TT / FF (501.4 / 397.4 / 343.1 ps), because its registers now wait for the
+lanes' instead of coming some 17 ps ahead of them. That is an interface
+change, and it will be stated with the release that carries it.
+
 The figures below are from flat timing of the layouts of run 014 (the top at
 commit 06c2769, the partitions as in run 012) and from the partitions' routed
 views of the same layouts. Flat timing of run 015's layout (979cd63, one
@@ -198,6 +205,47 @@ each port register within 44.4 ps (5% of the period) of the mean.
      - 267.8 ps
      - 207.2 ps
      - 175.0 ps
+
+Partition clock ports
+---------------------
+
+Each partition's timing views carry its clock-port latency, the mean clock
+arrival at its registers counted from its ``clk`` port. That latency depends
+on the edge that the top brings the port, and the top's ribs bring the
+lanes a slow one (some 90 ps at SS). The latency is therefore taken at a
+design slew on the clock port, one per partition and corner, and flat timing
+fails if the top delivers a slower edge at any copy. The views' clock arcs
+are tables over the clock pin's transition, so the top's timer and sign-off
+read them at the real slew in any case. Release 1.3 took the latency with an
+ideal edge (260.8 ps for the lane at SS), and the top's clock reports then put
+the lanes' registers 16 to 17 ps earlier than flat timing did.
+
+.. list-table:: Design clock-port slew and clock-port latency (mean over the registers), routed partitions of release 1.3
+   :header-rows: 1
+
+   * - Partition
+     - Corner
+     - Design slew
+     - Latency at that slew
+     - Latency with an ideal edge
+   * - ``fre_lane``
+     - SS / TT / FF
+     - 110 / 100 / 100 ps
+     - 279.0 / 212.2 / 175.9 ps
+     - 260.8 / 199.3 / 166.7 ps
+   * - ``fre_combine``
+     - SS / TT / FF
+     - 35 / 25 / 25 ps
+     - 276.8 / 213.0 / 179.4 ps
+     - 267.8 / 207.2 / 175.0 ps
+
+Each design slew is the next 5 ps step at least 2 ps above the worst copy's
+slew in flat timing: in release 1.3 lane 2 read 99.9 ps at SS and the
+combine 28.1 ps, and the lane's values rose with the top's layouts of run
+017 (lane 2 at 106.1 ps at SS and 95.4 ps at TT and FF). Flat timing reads
+the slew at the copy's first clock cell, about 2 ps past the port's own
+wire. The values are ``CLOCK_PORT_SLEW_<level>_<corner>`` in
+``mk/backend.mk``.
 
 Resets
 ------

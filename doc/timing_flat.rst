@@ -59,14 +59,20 @@ What a run judges
    * - setup and hold slack, flat
      - 0
      - every corner and mode
-   * - clock insertion delay of ``clk_core`` and ``clk_ctrl``, the latest
-       late arrival at any register or SRAM clock pin
+   * - clock insertion delay of ``clk_core`` and ``clk_ctrl``, and of
+       ``clk_shift`` against the core clock's limit, the latest late arrival
+       at any register or SRAM clock pin
      - the specification's (:doc:`clocking`, section Latency and skew)
-     - slow, func
-   * - skew across the hierarchy (every register and SRAM clock pin of both
-       clocks) and inside each partition copy, on mid arrivals
+     - slow, func and shift
+   * - skew across the hierarchy (every register and SRAM clock pin of every
+       clock of the mode) and inside each partition copy, on mid arrivals
      - the specification's (:doc:`clocking`, section Latency and skew)
-     - slow and fast, func
+     - slow and fast, func and shift
+   * - slew at each partition copy's clock pin, read at the copy's first
+       clock cell
+     - the design clock-port slew of that partition and corner
+       (:doc:`integration`, section Partition clock ports)
+     - every corner and mode
    * - port budgets of each partition copy, both sides of every port
      - the partitions' port constraints
      - every corner and mode
@@ -76,7 +82,14 @@ What a run judges
      - every corner and mode
 
 The divider register makes ``clk_ctrl`` and taps the tree early on purpose.
-It is listed apart and left out of insertion and skew. A run also fails when
+It is named as a clock generator (``FLAT_CLOCK_GENERATORS``) and listed apart
+from insertion and skew. In the functional mode a run fails if a register
+behind a generated clock is not named. The shift mode makes no generated
+clock, and the divider stays off the chains, so it is listed apart there too.
+A named register that is a scan flop shifts with the chains and counts in the
+shift mode. On the layouts of release 1.3, where the divider was still on a
+chain, the shift mode at SS failed with skew across the hierarchy 396.7 ps
+over 100 ps (run 017). A run also fails when
 an input is missing, when a SPEF names another design than the instance it is
 read for, when a netlist cell has neither a timing model nor a module (taps
 and fill excepted), or when a report line cannot be parsed.
