@@ -19,7 +19,22 @@ review.
 
 ## Status
 
-All three levels are signed off, from one call. `make signoff` in a fresh
+Release 1.3 (commit a714db9) is the signed-off release, described below.
+The head of the repository carries the first part of the recovery work for
+release 1.4 (run 017, runs/017_recovery_trials.rst), and its top layout is
+not signed off. The partitions' views take their clock-port latency at a
+design slew, flat timing judges insertion and skew in the shift mode too,
+the control clock's divider stays off the scan chains, and the clock stage
+stitches the top's own chains again by clock branch. On the candidate layout
+017l (commit 7456b14, built in a working folder) the top's own hold buffers
+fell from 9,687 to 6,175 (19.23% to 12.83% of its own cell area, aim under
+10%), and flat timing passes at SS, TT and FF in both modes (skew across the
+hierarchy 74.8 ps at SS and 73.4 ps at FF, shift-mode insertion 588.2 ps).
+The I/O reference moves by +14.8 to +19.9 ps, an interface change. No whole
+sign-off run of that layout has finished, and no release run or one-call
+`make signoff` from a clean checkout has been made of it.
+
+All three levels of release 1.3 are signed off, from one call. `make signoff` in a fresh
 clone at commit a714db9 with an empty `build/` (run 016,
 runs/016_one_make_signoff.rst) rebuilt every level from its sources to
 GDS. Its whole sign-off runs, with `--record`, read `SIGNOFF PASS` for the
@@ -35,13 +50,14 @@ layouts are those of run 015; the DEF, SPEF and databases came out the
 same byte for byte. Since a714db9 the GDS merge writes no time stamps, so
 the GDS files are reproduced byte for byte as well.
 
-Open: margins are thin. Sign-off hold is +2.2 ps at the top, port skew at
-FF is 41.2 of 44.4 ps, and skew across the hierarchy at FF is 8.9 ps under
-its limit. The clock reports put the lanes' registers 16 to 17 ps earlier
-than flat timing does. The views' latency assumes an ideal edge, while the
-ribs bring 87 to 98 ps of slew (traced in run 015; the reports are
-unchanged). The lock check was not applicable in run 016, since no lock
-stood beside the clone.
+Open in release 1.3: margins are thin. Sign-off hold is +2.2 ps at the top,
+port skew at FF is 41.2 of 44.4 ps, and skew across the hierarchy at FF is
+8.9 ps under its limit. The clock reports put the lanes' registers 16 to 17
+ps earlier than flat timing does, since the views' latency assumed an ideal
+edge (changed at the head, see above). Judged as the head's flat timing now
+judges it, release 1.3's shift mode fails skew across the hierarchy (396.7
+ps, from the divider on its chain). The lock check was not applicable in
+run 016, since no lock stood beside the clone.
 
 Figures: from run 016 at a714db9, unless the table says otherwise. The
 recorded figures equal those of runs 012 (partitions) and 015 (top).
