@@ -1,6 +1,18 @@
 Release notes
 =============
 
+Release 1.4, in preparation
+---------------------------
+
+Not released. The head of the repository carries the first part of the
+recovery work (run 017): the partitions' clock-port latency at a design
+slew, the shift mode's insertion and skew judged in flat timing, the divider
+off the scan chains, and the top's own chains stitched again by clock
+branch. Its candidate top layout (017l) is not signed off, and it moves the
+I/O reference by +14.8 to +19.9 ps, which the release will state as an
+interface change. Release 1.3 is rebuilt from its own commit: check out
+a714db9 and run ``make signoff`` with an empty ``build/``.
+
 Release 1.3
 -----------
 
