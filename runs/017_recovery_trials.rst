@@ -235,6 +235,37 @@ Trials on the candidate
   rose to 7,463 after routing (setup +19.2 ps, hold at FF +15.3 ps), and the
   candidate already met the shift mode's insertion delay, so it was left out.
 
+The baseline (017base)
+----------------------
+
+The aims are judged against release 1.3's top rebuilt on the new views:
+commit a714db9's files with the views' and flat timing's files of the head,
+from run 016's partitions and top placement inputs, routed with
+``THREADS=4``. Its root pads came to five (mean 505.6 ps at SS), since the
+release's rule pads the top level with the lanes.
+
+.. code-block:: text
+
+   fre_top routed at slow: setup WNS 35.1 ps, TNS 0.0 ps, hold WNS 26.4 ps, mean register arrival 505.6 ps, skew 371.4 ps
+   fre_top routed at fast: setup WNS 162.6 ps, TNS 0.0 ps, hold WNS 12.5 ps, mean register arrival 338.5 ps, skew 260.1 ps
+   fre_top routed: 0 router violations after fill, 10498 hold buffers
+
+Targets: 10,498 hold buffers, 19.38% of the top's own cell area; flat share
+7.15%. Flat timing, judged as at the head, fails at every corner: lane 2's
+clock slew (122.7 ps at SS, 101.9 ps at FF, against 110 and 100 ps),
+three lanes' ``seq_headroom1[1]`` outside hold (-1.4 to -3.6 ps), and in the
+shift mode the divider (skew 370.1 ps at SS) and insertion 600.2 ps. Its
+skew across the hierarchy in the functional mode is 90.3 ps at SS and
+89.4 ps at FF, and the I/O reference on ``clk_core`` is 507.6 / 399.8 /
+343.6 ps. No sign-off run was made of it, so ``runs/aims_baseline.txt``
+takes its sign-off, power and cell figures from run 016.
+
+Over the worst hold ends after repair at FF (``scripts/hold_ends.py`` on
+``make top-clock``'s reports) the baseline's 100 functional ends share
+246.4 ps of clock path and pay 5.7 ps of derate below it, and its 50 shift
+ends 255.6 ps and 6.1 ps. These are ends that repair brought to its margin,
+so they show what is left, not what the buffers cured.
+
 The candidate of record (017l)
 ------------------------------
 
@@ -280,3 +311,6 @@ port budgets and clock slew included:
      - 9.72%
 
 Scan shift of the routed netlists: 10 of 10, 10 of 10 and 64 of 64 chains.
+Over the worst hold ends after repair at FF, the 100 functional ends share
+254.7 ps of clock path and pay 4.6 ps of derate, the 50 shift ends 253.9 ps
+and 6.3 ps.
