@@ -43,3 +43,6 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-24,fre_top,707c07f,route,22.1,0.0,5.9,135,0,,,limits stage at 224 ps; sign-off electrical fails on the same net (346.1 ps); reverted in d42c1f8 (run 014e)
 2026-12-24,fre_top,979cd63,signoff,26.6,0.0,2.2,135,0,3655.6,26543,limits stage mends the test_mode tree (net10515 HB1xp67 to BUFx2); whole run SIGNOFF PASS 28 checks; own scripts pass (run 015a)
 2026-12-25,fre_top,a714db9,signoff,26.6,0.0,2.2,135,0,3655.6,26543,one make signoff from an empty build/: SIGNOFF PASS lane 27 combine 27 top 28; release runs 28/28/29; own scripts pass; GDS without time stamps (run 016)
+2026-12-25,fre_top,a714db9,route,35.1,0.0,12.5,104,0,,,release 1.3's top on the views at the design slew: 10498 hold buffers; flat timing as judged at the head fails (baseline 017base)
+2026-12-25,fre_top,80421aa,route,5.1,0.0,15.3,13,0,,,chains by clock branch; divider off the chains; 6352 hold buffers; flat passes at SS and fails at TT/FF on lane 2 clock slew and one port hold (run 017j)
+2026-12-25,fre_top,7456b14,route,20.0,0.0,15.4,4,0,,,lane design slew 100 ps at TT/FF; 6175 hold buffers; flat timing 6 of 6 (run 017l)
