@@ -234,6 +234,12 @@ Trials on the candidate
   took 43 ps to drive their two-level branches of 8 registers. Hold buffers
   rose to 7,463 after routing (setup +19.2 ps, hold at FF +15.3 ps), and the
   candidate already met the shift mode's insertion delay, so it was left out.
+- 017m, on 017l: only the 80 control-clock gates in SLVT, aimed at the shift
+  mode's insertion delay (588.2 ps in 017l, 6.8 ps inside the limit against
+  the aim's 10 ps). Hold buffers rose to 6,790, setup at SS fell to +4.5 ps,
+  and the shift mode at SS read insertion 610.9 ps and skew 97.9 ps: the
+  tree builder balanced the faster gates into a different tree, whose
+  register-file branches came later still. Left out.
 
 The baseline (017base)
 ----------------------
