@@ -266,6 +266,12 @@ skew across the hierarchy in the functional mode is 90.3 ps at SS and
 343.6 ps. No sign-off run was made of it, so ``runs/aims_baseline.txt``
 takes its sign-off, power and cell figures from run 016.
 
+Followed downstream to the first pin that is not another hold buffer, the
+baseline's hold buffers end on 3,370 scan inputs, 4,852 data inputs (2,653
+in the tile parameters) and 2,276 other pins, mostly the partitions' inputs.
+This count was made by a script outside the repository, run once on each of
+the two routed databases, and it is not kept.
+
 Over the worst hold ends after repair at FF (``scripts/hold_ends.py`` on
 ``make top-clock``'s reports) the baseline's 100 functional ends share
 246.4 ps of clock path and pay 5.7 ps of derate below it, and its 50 shift
@@ -317,6 +323,10 @@ port budgets and clock slew included:
      - 9.72%
 
 Scan shift of the routed netlists: 10 of 10, 10 of 10 and 64 of 64 chains.
+The same count of hold buffers by the pin they end on gives 44 scan inputs,
+4,949 data inputs (2,721 in the tile parameters, 637 in the sequencer, 524
+in the weight commit) and 1,182 other pins. The chains by clock branch took
+almost all of the scan class; the data classes are as before.
 Over the worst hold ends after repair at FF, the 100 functional ends share
 254.7 ps of clock path and pay 4.6 ps of derate, the 50 shift ends 253.9 ps
 and 6.3 ps.
