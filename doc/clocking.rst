@@ -889,9 +889,10 @@ earliest register of the shift mode by 306 ps, and its successor needed a
 chain of hold buffers. The shift mode bypasses the clock that it makes, and
 the chains lose its one flop of coverage.
 
-In the candidate layout of run 017 (017j) the top's own hold buffers fell
-from 9,687 to 6,352, 12.92% of its own cell area, and the flat share from
-7.09% to 5.88%. Buffers on scan links fell to a few dozen. The largest class
+In the candidate layout of run 017 (017l) the top's own hold buffers fell
+from 10,498 in the baseline (9,687 in release 1.3) to 6,175, 12.83% of its
+own cell area, and the flat share from 7.15% to 5.86%. The buffers that end
+on a scan input fell from 3,370 to 44. The largest class
 is now the tile parameters' set copies, each taken from a shadow register
 under another gate. The set gates stand beside the input ports, far from
 their registers, so their branches run long wires below the gate, which come
