@@ -330,3 +330,62 @@ almost all of the scan class; the data classes are as before.
 Over the worst hold ends after repair at FF, the 100 functional ends share
 254.7 ps of clock path and pay 4.6 ps of derate, the 50 shift ends 253.9 ps
 and 6.3 ps.
+
+Whole sign-off run of the candidate's top
+-----------------------------------------
+
+``make SIGNOFF_RECORD= signoff-fre_top`` on 017l's build, without
+``--record``, with the partitions' sign-off reports of run 016 copied into
+the build (their layouts are run 016's byte for byte, and the top's run reads
+their verdicts and power). It took about 2.5 hours beside the trials.
+Console in ``runs/signoff/fre_top_017l.txt``.
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail cell_area_um2: 3396.2, recorded as 3655.6 (within 73.1)
+   SIGNOFF FAIL fre_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but one passed, the lock among them. The one that failed
+compares the run's figures with those recorded for release 1.3 in
+``runs/signoff.csv``: the top's cell area is 7.1% under the recorded
+3,655.6 um2, outside the 2% the check allows. The layout is not signed off
+until a run with ``--record`` records its figures, which is part of the
+release's one-call ``make signoff``. Setup +29.5 ps, hold +11.0 ps at FF in
+both modes (release 1.3: +2.2 ps in the shift mode), port skew on
+``clk_core`` 23.0 ps at SS and 24.8 ps at FF (38.4 and 41.2 ps), power on
+the workload 287.32 mW (287.48 mW).
+
+Aims
+----
+
+``make aims`` on the candidate's build (``runs/017_aims.txt``): 24 of 25
+met against the baseline. Missed: the top's own hold buffers, 12.83% of its
+own cell area against the aim of under 10% (baseline 19.38%, release 1.3
+19.23%). Two more are missed as the job states them but not judged by the
+step:
+
+- The shift mode's insertion delay is 588.2 ps, 6.8 ps inside 595 ps
+  against the aim's 10 ps. The step judges insertion in the functional mode
+  only (567.1 and 590.5 ps, both met).
+- The I/O reference is within 10 ps of the baseline at every corner, but
+  +14.8 to +19.9 ps from release 1.3's published figures, because the top's
+  registers now wait for the lanes. The integration notes state it as an
+  interface change for the release that carries it.
+
+Not done or weak
+----------------
+
+- No release: no one-call ``make signoff`` from a clean checkout, no
+  ``--record`` and no ``signoff run --release`` of this layout.
+- The hold-buffer aim is missed. The tile parameters' set copies take 2,721
+  of the 6,175 buffers; gate clones beside their registers, or a balance at
+  FF as well as SS, are untried.
+- The baseline had no sign-off run; its sign-off, power and cell figures in
+  ``runs/aims_baseline.txt`` are run 016's.
+- The root pads' rule depends on the register tree's mean before the pads,
+  which moved by 10 ps between placements (017i and 017j took three and
+  four pads). The aims hold on both, but the rule has no margin of its own.
+- No lockup latch is used, and the chain tracer was not changed for one.
+- The partitions' sign-off runs were not repeated; their layouts and runs
+  are run 016's.

@@ -46,3 +46,4 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-25,fre_top,a714db9,route,35.1,0.0,12.5,104,0,,,release 1.3's top on the views at the design slew: 10498 hold buffers; flat timing as judged at the head fails (baseline 017base)
 2026-12-25,fre_top,80421aa,route,5.1,0.0,15.3,13,0,,,chains by clock branch; divider off the chains; 6352 hold buffers; flat passes at SS and fails at TT/FF on lane 2 clock slew and one port hold (run 017j)
 2026-12-25,fre_top,7456b14,route,20.0,0.0,15.4,4,0,,,lane design slew 100 ps at TT/FF; 6175 hold buffers; flat timing 6 of 6 (run 017l)
+2026-12-25,fre_top,7456b14,signoff,29.5,0.0,11.0,4,0,3396.2,23068,whole run without --record: 29 passed; record fails (cell area 3396.2 against recorded 3655.6); hold at FF +11.0 ps both modes; port skew 23.0/24.8 ps (run 017l)
