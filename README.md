@@ -25,14 +25,23 @@ release 1.4 (run 017, runs/017_recovery_trials.rst), and its top layout is
 not signed off. The partitions' views take their clock-port latency at a
 design slew, flat timing judges insertion and skew in the shift mode too,
 the control clock's divider stays off the scan chains, and the clock stage
-stitches the top's own chains again by clock branch. On the candidate layout
-017l (commit 7456b14, built in a working folder) the top's own hold buffers
-fell from 9,687 to 6,175 (19.23% to 12.83% of its own cell area, aim under
-10%), and flat timing passes at SS, TT and FF in both modes (skew across the
-hierarchy 74.8 ps at SS and 73.4 ps at FF, shift-mode insertion 588.2 ps).
-The I/O reference moves by +14.8 to +19.9 ps, an interface change. No whole
-sign-off run of that layout has finished, and no release run or one-call
-`make signoff` from a clean checkout has been made of it.
+stitches the top's own chains again by clock branch. `make aims` reports
+the recovery's aims.
+
+The candidate layout 017l (commit 7456b14, built in a working folder from
+run 016's partitions) gives these figures. The top's own hold buffers fell
+from 9,687 to 6,175, 19.23% to 12.83% of its own cell area (aim under 10%,
+missed). Flat timing passes at SS, TT and FF in both modes, with skew across
+the hierarchy 74.8 ps at SS and 73.4 ps at FF and shift-mode insertion
+588.2 ps. The top's whole sign-off run, without `--record`, passed 29 of 30
+checks: hold at FF +11.0 ps in both modes (was +2.2 ps), port skew 23.0 and
+24.8 ps at SS and FF. The one that failed, `record`, compares with release
+1.3's recorded figures, and the top's cell area is now 7.1% under them. So
+it reads `SIGNOFF FAIL` until a run with `--record` records the new
+figures. `make aims` met 24 of 25 aims against the baseline (release 1.3's
+top rebuilt on the new views). The I/O reference moves +14.8 to +19.9 ps
+from release 1.3's figures, an interface change. No one-call `make signoff`
+from a clean checkout and no release run has been made of the head.
 
 All three levels of release 1.3 are signed off, from one call. `make signoff` in a fresh
 clone at commit a714db9 with an empty `build/` (run 016,
@@ -91,6 +100,8 @@ against 595 ps at that gate's registers, and setup -6.3 ps at its enable).
 | Die area, aspect, channels | 235,637 um2 (locked goal), at most 2:1, at most 12 um | 420.336 x 560.52 um = 235,606.7 um2, 1.33:1, 11.88 um | sign-off goals, run 016 |
 | Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375 or fewer; every chain of all three levels shifts | own scan check, run 016 |
 | Reset, four-state | no control output unknown after reset | none in 5,694 cycles | own check (make xprop), run 016 |
+| Hold buffers, the top's own (recovery aim) | under 10% of its own cell area | candidate 017l at the head: 6,175 buffers, 12.83% (baseline 19.38%) | own script, run 017l |
+| Skew across levels, flat, both modes (head) | 100 ps (aim 90 ps at FF) | candidate 017l: 74.8 ps (SS), 73.4 ps (FF); shift mode 74.8 / 60.5 ps | flat timing, run 017l |
 | Fixed latencies | 4 and 5 cycles | 4 (beat 0) and 3 (beat 1) to the lane, 4 lane to adder | RTL assertion, top unit bench |
 
 ## Building and testing
