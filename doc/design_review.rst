@@ -238,7 +238,9 @@ way. Cases 15 to 19 come from that reading.
        root pads stop with its registers about 10 ps ahead of the lanes', and
        the integration notes give the new reference.
      - the aims step (make aims) and flat timing
-     - fixed, see run 017
+     - partly: within 10 ps of the baseline at every corner, but 14.8 to
+       19.9 ps later than release 1.3's figures, stated as an interface
+       change (run 017)
    * - 19
      - minor
      - Aims read from flat and sign-off reports can't be judged before those
