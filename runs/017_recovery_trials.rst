@@ -389,3 +389,8 @@ Not done or weak
 - No lockup latch is used, and the chain tracer was not changed for one.
 - The partitions' sign-off runs were not repeated; their layouts and runs
   are run 016's.
+
+The candidate's routed top is drawn in ``doc/images/fre_top_routed_017l.png``
+(``make TOP_PICTURE=doc/images/fre_top_routed_017l.png
+doc/images/fre_top_routed_017l.png`` on its build). The README's picture
+stays release 1.3's.
