@@ -34,7 +34,7 @@ module fre_xprop_tb;
   localparam logic [11:0] SHIFT0 = 12'h100;
   localparam logic [11:0] UNMAPPED = 12'h0F0;
 
-  // weight 1.0 in every slot: two integer bits of TW_BITS = 12
+  // weight 0.25 in every slot at TW_BITS 14; this check needs only known weights
   localparam logic [31:0] UNIT_WEIGHTS = 32'h0400_0400;
 
   logic clk = 1'b0;
