@@ -74,7 +74,8 @@
       "+test=ctrl_reset",
       "+test=reset_length",
       "+test=framing",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=enable_race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,8 @@
 // Input stream receiver. Framing is decided on the beat at the port, so the
 // registered s_axis_tready already knows in the next cycle whether a tile has
-// ended and whether a set is free for the next one. The beat and its flags go
+// ended and whether a set is free for the next one, and it is formed from
+// ENABLE as it will stand in the cycle it admits (enable_next), the same value
+// that decides there whether a first beat starts a tile. The beat and its flags go
 // into the input register, beat 0 of a pixel waits in the assembly register,
 // and with beat 1 every lane station is loaded in the same cycle: four
 // registers from the port to a lane's input register for beat 0, three for
@@ -18,6 +20,7 @@ module fre_receiver (
   input  logic                 s_axis_tuser,
 
   input  logic                 enable,
+  input  logic                 enable_next,
   input  logic [2:0]           gain,
   input  logic [2:0]           repeats_minus_one,
 
@@ -118,15 +121,15 @@ module fre_receiver (
   // Ready for the next cycle. The outcomes that the framing registers allow
   // are formed first, so that the beat at the port only selects one of them.
 
-  assign ready_same_set = settled & enable & ~held_after_free[fill_set];
-  assign ready_other_set = settled & enable & ~held_after_free[~fill_set];
+  assign ready_same_set = settled & enable_next & ~held_after_free[fill_set];
+  assign ready_other_set = settled & enable_next & ~held_after_free[~fill_set];
   assign ready_idle = receiving ? settled : ready_same_set;
 
   always_comb begin
     if (!taken) begin
       ready_next = ready_idle;
     end else if (s_axis_tuser) begin
-      ready_next = s_axis_tlast ? ready_same_set : settled & enable;
+      ready_next = s_axis_tlast ? ready_same_set : settled & enable_next;
     end else if (!receiving) begin
       ready_next = ready_same_set;
     end else if (at_last & s_axis_tlast) begin

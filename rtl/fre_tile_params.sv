@@ -2,7 +2,8 @@
 // tile's parameters. A shadow loads in the core cycle after a control clock
 // edge, so it never samples a control register while it changes. A set copy
 // is taken from the shadows when the tile's first beat is taken and stays
-// until the next tile of that set begins.
+// until the next tile of that set begins. enable_next is the ENABLE shadow as
+// it will stand after the next edge, for the receiver's registered ready.
 module fre_tile_params (
   input  logic              clk,
   input  logic              reset_n,
@@ -16,6 +17,7 @@ module fre_tile_params (
   input  logic [511:0]      ctrl_shift_vectors,
 
   output logic              enable,
+  output logic              enable_next,
   output logic [2:0]        gain,
   output logic [2:0]        repeats_minus_one,
 
@@ -32,12 +34,10 @@ module fre_tile_params (
   // shadows
   assign load = shadow_load & ~ctrl_phase;
 
+  assign enable_next = reset_n & (load ? ctrl_enable : enable);
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      enable <= 1'b0;
-    end else if (load) begin
-      enable <= ctrl_enable;
-    end
+    enable <= enable_next;
   end
 
   fre_clock_gate u_shadow_gate (

@@ -87,6 +87,7 @@ module fre_top (
 
   // tile parameters
   logic              enable;
+  logic              enable_next;
   logic [2:0]        gain;
   logic [2:0]        repeats_minus_one;
   logic              capture;
@@ -211,6 +212,7 @@ module fre_top (
     .ctrl_repeats_minus_one (ctrl_repeats_minus_one),
     .ctrl_shift_vectors     (ctrl_shift_vectors),
     .enable                 (enable),
+    .enable_next            (enable_next),
     .gain                   (gain),
     .repeats_minus_one      (repeats_minus_one),
     .capture                (capture),
@@ -261,6 +263,7 @@ module fre_top (
     .s_axis_tlast      (s_axis_tlast),
     .s_axis_tuser      (s_axis_tuser[0]),
     .enable            (enable),
+    .enable_next       (enable_next),
     .gain              (gain),
     .repeats_minus_one (repeats_minus_one),
     .capture           (capture),

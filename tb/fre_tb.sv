@@ -2488,6 +2488,76 @@ module fre_tb;
     checked("random m_axis_tready, bready and rready; register read-backs and WT_DATA strobes under traffic");
   endtask
 
+  // ---------------------------------------------------------------------------
+  // A first beat that meets ENABLE falling, by a CTRL write of 0 or by a
+  // control reset, is either held with TREADY low until ENABLE is set again or
+  // taken as the start of a tile that is received, transformed and sent; it is
+  // never taken and thrown away (interface, Where requests meet; specification,
+  // Schedule and Resets).
+  int enable_race_trials = 0;
+
+  task automatic enable_race_trial(input int tile, input int kind, input int offset);
+    bit sent;
+    bit done;
+    int accesses;
+    ensure_programmed(tile);
+    // the receiver waits for a first beat with TREADY high
+    while (s_axis_tready !== 1'b1) begin
+      @(negedge clk);
+    end
+    if (kind != 0) begin
+      // the reset starts at a falling edge before a control edge (kind 1) or
+      // one cycle later (kind 2), so that both phases of clk_ctrl are met
+      wait_pre_edge();
+      if (kind == 2) begin
+        @(negedge clk);
+      end
+    end
+    accesses = access_count;
+    fork
+      begin
+        if (kind == 0) begin
+          write_reg(REG_CTRL, 32'h0, done);
+        end else begin
+          apply_reset(1'b0, 1'b1, 8);
+        end
+        wait_cycles(64);
+        if (first_pending && s_axis_tready === 1'b1) begin
+          fail($sformatf("s_axis_tready high with ENABLE 0 and a first beat waiting (%s, first beat %0d cycles in)",
+                         kind == 0 ? "CTRL write of 0" : "control reset", offset));
+        end
+        ensure_programmed(tile);
+      end
+      begin
+        if (kind == 0) begin
+          wait_access_start(accesses);
+        end
+        wait_cycles(offset);
+        send_tile(tile, 1'b1, sent);
+        if (!sent) begin
+          fail($sformatf("tile not sent whole (%s, first beat %0d cycles in)",
+                         kind == 0 ? "CTRL write of 0" : "control reset", offset));
+        end
+      end
+    join
+    enable_race_trials = enable_race_trials + 1;
+  endtask
+
+  task automatic run_enable_race();
+    start_run("single", 1'b1);
+    require_tiles(1);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        enable_race_trial(0, kind, offset);
+      end
+    end
+    wait_outputs("first beats around ENABLE falling");
+    expect_reg(REG_DROPPED, 32'h0, "DROPPED after first beats around ENABLE falling");
+    checked($sformatf("%0d first beats offered 0 to 7 cycles after a CTRL write of 0 starts and after a control reset of 8 cycles starts at both control phases: each tile held or taken whole and sent, none lost or dropped",
+                      enable_race_trials));
+    final_checks(1'b1);
+  endtask
+
   // run selection
   event run_event;
 
@@ -2510,7 +2580,7 @@ module fre_tb;
     -> run_event;
     wait_cycles(2);
     if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random"
-          || name == "shift_mode")) begin
+          || name == "shift_mode" || name == "enable_race")) begin
       fail($sformatf("unknown run %s", name));
       finish_run();
     end
@@ -2631,6 +2701,15 @@ module fre_tb;
     if (run_name == "random") begin
       watchdog_cycles = 600000;
       run_random();
+      finish_run();
+    end
+  end
+
+  initial begin : enable_race_process
+    @(run_event);
+    if (run_name == "enable_race") begin
+      watchdog_cycles = 1000000;
+      run_enable_race();
       finish_run();
     end
   end
