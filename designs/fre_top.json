@@ -75,7 +75,8 @@
       "+test=reset_length",
       "+test=framing",
       "+test=random +seed=1",
-      "+test=enable_race"
+      "+test=enable_race",
+      "+test=ctrl_phase"
     ]
   },
   "spec": "doc/specification.rst",

@@ -57,15 +57,20 @@ Divider and control phase
 -------------------------
 
 The divider is one ``clk_core`` flop that toggles every cycle. It runs through
-both resets and loads phase 0 in the cycle in which the synchronised core
-reset ends, so ``clk_ctrl`` rises at the end of the first, third, fifth...
-cycle after it (the specification, section Resets). Loading the phase can only
+both resets and loads phase 0 at the edge at which the top's reset registers
+release, so ``clk_ctrl`` rises at the end of the first, third, fifth... cycle
+after it (the specification, section Resets). Loading the phase can only
 keep the divider low for one extra cycle. At worst it stretches one low phase
 of ``clk_ctrl`` to two ``clk`` cycles, and it cannot make a short pulse.
 
 ``ctrl_phase`` is a ``clk_core`` flop that is high in each ``clk`` cycle that
 ends with a rising ``clk_ctrl`` edge. The AXI4-Lite fabric uses it to find the
-control phase from outside.
+control phase from outside. It is set one edge ahead of the divider, so the
+phase load is decided one edge ahead too: a release waits one cycle in a flop
+after the synchroniser's output before it reaches the reset registers, and
+the load is registered from that cycle, so ``ctrl_phase`` stays low in the
+cycle that the load holds low. A core reset's assertion passes that flop at
+once.
 
 Clock tree
 ----------

@@ -281,9 +281,10 @@ reset clears, so software loads them before the first tile. The clock divider
 runs through both resets and has no reset of its own, so in four-state
 simulation ``clk_ctrl`` and ``ctrl_phase`` are unknown until the first core
 reset ends, and the AXI4-Lite outputs until the stretched control reset has
-acted, at most 8 cycles of ``clk`` after that release. It is set to phase 0 in the cycle in which the top's own reset
-register releases, one cycle after the synchroniser, so ``clk_ctrl`` rises at
-the end of the first, third, fifth... cycle after that.
+acted, at most 8 cycles of ``clk`` after that release. It is set to phase 0 at the edge at which the top's own reset
+registers release, two cycles after the synchroniser's output rises, so ``clk_ctrl`` rises at
+the end of the first, third, fifth... cycle after that, and ``ctrl_phase`` is
+low in the one stretched low phase that this may make.
 
 Latencies
 ---------

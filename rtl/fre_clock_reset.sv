@@ -1,8 +1,12 @@
 // Clocks and resets of the top. The core reset is synchronised once and then
 // fanned out through one register per partition and per unit of the top, so
-// every partition and the top's own logic leave reset in the same cycle. The divide-by-two flop runs
-// through every reset and is set to phase 0 when the top's reset ends, so the
-// control clock rises at the end of the first, third, fifth... cycle after it.
+// every partition and the top's own logic leave reset in the same cycle. A
+// release reaches those registers one cycle after the synchroniser, so that the
+// phase load is known a cycle ahead; an assertion reaches them at once. The
+// divide-by-two flop runs through every reset and is set to phase 0 when the
+// top's reset ends, so the control clock rises at the end of the first, third,
+// fifth... cycle after it, and ctrl_phase follows what the divider does at the
+// next edge, the phase load included.
 // The control domain stays in reset for four control cycles after the core
 // domain has settled, because in a four-state simulation its clock is only
 // known from the release on.
@@ -23,8 +27,11 @@ module fre_clock_reset #(
 );
 
   logic       core_reset_sync_n;
+  logic       release_held;
+  logic       station_reset_n;
+  logic       release_coming;
+  logic       phase_load;
   logic       core_reset_n;
-  logic       release_edge;
   logic       divider;
   logic       divider_buffered;
   logic [2:0] settle_count;
@@ -37,25 +44,33 @@ module fre_clock_reset #(
     .q   (core_reset_sync_n)
   );
 
-  // reset stations
+  // reset stations: a release waits one cycle in release_held, an assertion
+  // passes at once
+  assign station_reset_n = core_reset_sync_n & release_held;
+
   always_ff @(posedge clk) begin
-    core_reset_n <= core_reset_sync_n;
-    unit_reset_n <= {UNITS{core_reset_sync_n}};
-    lane_reset_n <= {4{core_reset_sync_n}};
-    combine_reset_n <= core_reset_sync_n;
+    release_held <= core_reset_sync_n;
+    core_reset_n <= station_reset_n;
+    unit_reset_n <= {UNITS{station_reset_n}};
+    lane_reset_n <= {4{station_reset_n}};
+    combine_reset_n <= station_reset_n;
   end
 
   // divide by two
-  assign release_edge = core_reset_sync_n & ~core_reset_n;
+  // The phase load at the stations' release is decided one edge before it
+  // (release_coming into phase_load), so ctrl_phase, which is set one edge
+  // ahead of the divider, already knows whether the divider rises or is held
+  // low: it is high exactly in the cycles that end with a rising clk_ctrl edge.
+  assign release_coming = core_reset_sync_n & ~release_held;
 
   always_ff @(posedge clk) begin
-    if (release_edge) begin
+    phase_load <= release_coming;
+    if (phase_load) begin
       divider <= 1'b0;
-      ctrl_phase <= 1'b1;
     end else begin
       divider <= ~divider;
-      ctrl_phase <= divider;
     end
+    ctrl_phase <= (phase_load | divider) & ~release_coming;
   end
 
   BUFx4_ASAP7_75t_R u_ctrl_clock_buffer (

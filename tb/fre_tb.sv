@@ -2558,6 +2558,74 @@ module fre_tb;
     final_checks(1'b1);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // ctrl_phase is high in each clk cycle that ends with a rising clk_ctrl edge
+  // (interface and clocking, Divider and control phase). Seen from the ports:
+  // it is never high in two cycles running, it is low in two cycles running
+  // only where a core reset release stretches a low phase, and the AXI4-Lite
+  // outputs change only at an edge that ends a cycle with ctrl_phase high.
+  bit phase_watch = 1'b0;
+  logic phase_previous = 1'b0;
+  logic phase_before = 1'b0;
+  logic [37:0] axil_previous = '0;
+  int phase_release_cycle = -100;
+  int phase_stretches = 0;
+  int phase_cycles = 0;
+
+  always @(negedge clk) begin
+    logic [37:0] axil_now;
+    axil_now = {s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready, s_axil_rvalid,
+                s_axil_rresp, s_axil_rdata};
+    if (core_rst_n === 1'b0) begin
+      phase_release_cycle = cycle;
+    end
+    if (phase_watch) begin
+      phase_cycles = phase_cycles + 1;
+      if (ctrl_phase !== 1'b0 && ctrl_phase !== 1'b1) begin
+        fail("ctrl_phase unknown");
+      end else if (ctrl_phase === 1'b1 && phase_previous === 1'b1) begin
+        fail($sformatf("ctrl_phase high in two cycles running, %0d cycles after a core reset release",
+                       cycle - phase_release_cycle));
+      end else if (ctrl_phase === 1'b0 && phase_previous === 1'b0 && phase_before === 1'b0) begin
+        fail("ctrl_phase low in three cycles running");
+      end else if (ctrl_phase === 1'b0 && phase_previous === 1'b0) begin
+        if (cycle - phase_release_cycle > 8) begin
+          fail($sformatf("ctrl_phase low in two cycles running, %0d cycles after a core reset release",
+                         cycle - phase_release_cycle));
+        end
+        phase_stretches = phase_stretches + 1;
+      end
+      if (axil_now !== axil_previous && phase_previous !== 1'b1) begin
+        fail("an AXI4-Lite output changed at a clk edge after a cycle with ctrl_phase low");
+      end
+    end
+    phase_before = phase_previous;
+    phase_previous = ctrl_phase;
+    axil_previous = axil_now;
+  end
+
+  task automatic run_ctrl_phase();
+    logic [31:0] data;
+    bit done;
+    start_run("single", 1'b0);
+    wait_cycles(4);
+    phase_watch = 1'b1;
+    for (int length = 8; length < 24; length++) begin
+      apply_reset(1'b1, length >= 20, length);
+      expect_reg(REG_ID, ID_VALUE, "ID after a core reset");
+      check_first_access("a core reset");
+      write_reg(REG_PARAM, 32'(length) & 32'h707, done);
+      expect_shadow(REG_PARAM, "PARAM after a core reset");
+      wait_cycles(length % 3);
+    end
+    phase_watch = 1'b0;
+    if (phase_stretches == 0) begin
+      fail("no core reset release met the divider in the phase that stretches a low phase");
+    end
+    checked($sformatf("16 core resets (4 with the control reset) of 8 to 23 cycles at both divider phases, %0d with a stretched low phase: ctrl_phase never high in two cycles running, low in two only at a release, AXI4-Lite outputs changed only after a cycle with ctrl_phase high (%0d cycles watched)",
+                      phase_stretches, phase_cycles));
+  endtask
+
   // run selection
   event run_event;
 
@@ -2580,7 +2648,7 @@ module fre_tb;
     -> run_event;
     wait_cycles(2);
     if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random"
-          || name == "shift_mode" || name == "enable_race")) begin
+          || name == "shift_mode" || name == "enable_race" || name == "ctrl_phase")) begin
       fail($sformatf("unknown run %s", name));
       finish_run();
     end
@@ -2710,6 +2778,15 @@ module fre_tb;
     if (run_name == "enable_race") begin
       watchdog_cycles = 1000000;
       run_enable_race();
+      finish_run();
+    end
+  end
+
+  initial begin : ctrl_phase_process
+    @(run_event);
+    if (run_name == "ctrl_phase") begin
+      watchdog_cycles = 200000;
+      run_ctrl_phase();
       finish_run();
     end
   end
