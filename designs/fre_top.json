@@ -76,7 +76,8 @@
       "+test=framing",
       "+test=random +seed=1",
       "+test=enable_race",
-      "+test=ctrl_phase"
+      "+test=ctrl_phase",
+      "+test=output_active"
     ]
   },
   "spec": "doc/specification.rst",

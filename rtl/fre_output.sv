@@ -43,6 +43,10 @@ module fre_output (
   logic [WIDTH-1:0] head;
   logic             ready_early;
   logic             stream_clk;
+  logic             tile_in;
+  logic             tile_out;
+  logic [1:0]       tiles_in_path;
+  logic [1:0]       tiles_in_path_next;
 
   // station
   fre_clock_gate u_station_gate (
@@ -136,13 +140,22 @@ module fre_output (
   end
 
   // tile tracking
+  // Tiles in the output path are counted from a first beat entering the buffer
+  // to a last beat leaving m_axis. Two can be there at once: one leaving while
+  // the next one's first beats come in behind it.
+  assign tile_in = station_valid & station_beat[64];
+  assign tile_out = m_axis_tvalid & m_axis_tready & m_axis_tlast;
+  assign tiles_in_path_next = tiles_in_path + {1'b0, tile_in} - {1'b0, tile_out};
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tile_sent <= 1'b0;
+      tiles_in_path <= 2'd0;
       output_active <= 1'b0;
     end else begin
-      tile_sent <= m_axis_tvalid & m_axis_tready & m_axis_tlast;
-      output_active <= (output_active & ~(m_axis_tvalid & m_axis_tready & m_axis_tlast)) | (station_valid & station_beat[64]);
+      tile_sent <= tile_out;
+      tiles_in_path <= tiles_in_path_next;
+      output_active <= tiles_in_path_next != 2'd0;
     end
   end
 

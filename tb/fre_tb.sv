@@ -1190,6 +1190,12 @@ module fre_tb;
   bit m_state = 1'b1;
   bit m_alternate = 1'b0;
   int m_low_cycles = 0;
+  // mode 4: ready until a beat with TLAST is on m_axis, then low for
+  // m_long_run cycles once, then ready again
+  int m_stall_left = 0;
+  bit m_stall_done = 1'b0;
+  int m_stall_start = -1;
+  int m_stall_end = -1;
   int out_beat = 0;
   int out_tile = -1;
   int out_tiles = 0;
@@ -1280,6 +1286,22 @@ module fre_tb;
         ready = m_state;
       end
       2: ready = 1'b0;
+      4: begin
+        if (m_stall_left > 0) begin
+          m_stall_left = m_stall_left - 1;
+          ready = 1'b0;
+          if (m_stall_left == 0) begin
+            m_stall_end = cycle;
+          end
+        end else if (!m_stall_done && m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1) begin
+          m_stall_done = 1'b1;
+          m_stall_start = cycle;
+          m_stall_left = m_long_run - 1;
+          ready = 1'b0;
+        end else begin
+          ready = 1'b1;
+        end
+      end
       default: begin
         m_alternate = !m_alternate;
         ready = m_alternate;
@@ -2626,6 +2648,69 @@ module fre_tb;
                       phase_stretches, phase_cycles));
   endtask
 
+  // ---------------------------------------------------------------------------
+  // STATUS.OUTPUT_ACTIVE from a tile's first output beat reaching the output
+  // buffer until its last beat has left m_axis, also while the next tile's
+  // first beats come in behind a stalled last beat (interface, Registers).
+  task automatic run_output_active();
+    int tiles[$];
+    logic [31:0] status;
+    bit done;
+    int read_start[$];
+    int read_end[$];
+    logic [31:0] read_value[$];
+    int second_end;
+    int judged;
+    start_run("single", 1'b1);
+    require_tiles(4);
+    tiles = '{0, 1, 2, 3};
+    m_long_run = 40000;
+    m_stall_done = 1'b0;
+    m_mode = 4;
+    fork
+      stream_tiles(tiles, 1'b0);
+      begin
+        while (m_stall_start < 0) begin
+          @(negedge clk);
+        end
+        info($sformatf("m_axis_tready low for %0d cycles with the first tile's last beat on m_axis", m_long_run));
+        // during the stall, a read every 1,000 cycles
+        while (m_stall_end < 0) begin
+          read_start.push_back(cycle);
+          read_reg(REG_STATUS, status, done);
+          read_end.push_back(done ? cycle : -1);
+          read_value.push_back(status);
+          wait_cycles(1000);
+        end
+        // back to back while the second tile leaves
+        while (out_tiles < 2) begin
+          read_start.push_back(cycle);
+          read_reg(REG_STATUS, status, done);
+          read_end.push_back(done ? cycle : -1);
+          read_value.push_back(status);
+        end
+        second_end = out_last_cycle;
+        judged = 0;
+        foreach (read_start[i]) begin
+          if (read_start[i] > m_stall_start + 16 && read_end[i] >= 0 && read_end[i] < second_end - 8) begin
+            judged = judged + 1;
+            if (read_value[i][3] !== 1'b1) begin
+              fail($sformatf("STATUS 0x%08h without OUTPUT_ACTIVE in a read from cycle %0d to %0d, the stall from %0d to %0d, the second tile's last beat at %0d",
+                             read_value[i], read_start[i], read_end[i], m_stall_start, m_stall_end, second_end));
+            end
+          end
+        end
+        if (judged < 40) begin
+          fail($sformatf("only %0d STATUS reads judged during the stall and the second tile's output", judged));
+        end
+        checked($sformatf("%0d STATUS reads with OUTPUT_ACTIVE during a stall of %0d cycles on the first tile's last beat and while the second tile left m_axis",
+                          judged, m_long_run));
+      end
+    join
+    m_mode = 0;
+    final_checks(1'b1);
+  endtask
+
   // run selection
   event run_event;
 
@@ -2648,7 +2733,7 @@ module fre_tb;
     -> run_event;
     wait_cycles(2);
     if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random"
-          || name == "shift_mode" || name == "enable_race" || name == "ctrl_phase")) begin
+          || name == "shift_mode" || name == "enable_race" || name == "ctrl_phase" || name == "output_active")) begin
       fail($sformatf("unknown run %s", name));
       finish_run();
     end
@@ -2787,6 +2872,15 @@ module fre_tb;
     if (run_name == "ctrl_phase") begin
       watchdog_cycles = 200000;
       run_ctrl_phase();
+      finish_run();
+    end
+  end
+
+  initial begin : output_active_process
+    @(run_event);
+    if (run_name == "output_active") begin
+      watchdog_cycles = 300000;
+      run_output_active();
       finish_run();
     end
   end
