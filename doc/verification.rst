@@ -114,9 +114,11 @@ Model self-checks
 frames in each direction (32,767 magnitude at most, plus full-scale tones),
 reproduces the example of the specification (Tile exponent), and compares
 every unsaturated good case tile with the floating-point reconstruction
-``ifft2(sum over e of fft2(counts_e) * rot_e * w_e)``. At TW_BITS 12 the
-transform is within 17 LSB of the DFT, and the tiles are within 52 LSB of the
-reconstruction at any pixel (4.5% of the tile peak) and 4.2 LSB rms.
+``ifft2(sum over e of fft2(counts_e) * rot_e * w_e)``. At TW_BITS 14, the
+design's value, the transform is within 3.2 LSB of the DFT (0.89 LSB mean),
+and the tiles are within 51.4 LSB of the reconstruction at any pixel (5.3% of
+the tile peak, at pixel (0,0)), within 0.92% of the peak outside row 0 and
+column 0, and 4.3 LSB rms.
 
 Most of that error is a bias. The half-up rounding of every stage leaves about
 half an LSB on every point of the inverse transform's first pass. The shift by
@@ -245,6 +247,25 @@ Runs
      - tiles in random order with bad tiles, input gaps, idle stretches long
        enough for a drain, random ``m_axis_tready``, ``bready`` and ``rready``,
        and register read-backs under traffic
+   * - ``enable_race``
+     - single
+     - a tile's first beat offered 0 to 7 cycles after a CTRL write of 0
+       starts and after a control reset of 8 cycles starts at either control
+       phase, with the receiver waiting and ``s_axis_tready`` high: each tile
+       is held at its first beat or taken whole, and comes out once, DROPPED
+       stays 0
+   * - ``ctrl_phase``
+     - single
+     - 16 core resets of 8 to 23 cycles, four with the control reset, so that
+       releases meet both divider phases: ``ctrl_phase`` never high in two
+       cycles running, low in two only within 8 cycles of a release, and the
+       AXI4-Lite outputs change only at an edge that ends a cycle with
+       ``ctrl_phase`` high
+   * - ``output_active``
+     - single
+     - four tiles at REPEATS 1 with ``m_axis_tready`` low for 40,000 cycles
+       while the first tile's last beat is on m_axis: every STATUS read during
+       the stall and while the second tile leaves has OUTPUT_ACTIVE
 
 Several timings that the interface does not state are fixed by the bench: the
 distance of register writes from first beats given above, the weights being
