@@ -309,7 +309,9 @@ Registers
 ---------
 
 All registers are 32 bits on the AXI4-Lite slave, at byte offsets from its
-base. Reserved bits read 0. An address outside the table reads 0 and returns
+base. Reserved bits read 0, and writes to them are ignored (WT_COMMIT, for
+example, takes only ADDRESS and LANE). A write to ID, STATUS or TILES changes
+nothing and returns OKAY. An address outside the table reads 0 and returns
 SLVERR, and a write there changes nothing and returns SLVERR.
 
 .. list-table::
@@ -369,11 +371,24 @@ SLVERR, and a write there changes nothing and returns SLVERR.
 
 Weight slots: word ``r`` of lane ``L``'s table holds, in bits ``16k+T-1:16k``,
 the weight of element ``8L+k`` for radial bin ``r``, unsigned with two integer
-bits (``w / 2^(T-2)``). Bits above ``T`` in a slot are stored and ignored.
+bits (``w / 2^(T-2)``), where ``T`` is TW_BITS, 14 in this design: a weight of
+1.0 is 0x1000. Bits 15:14 of a slot are stored and ignored.
 
 BUSY is 1 from the first beat of a tile until the last beat of its output has
-left m_axis, and while a period or drain runs. The core-domain counters
-(DROPPED, TILES, STATUS) are reset by ``core_rst_n`` only.
+left m_axis, and while a period or drain runs. INPUT_ACTIVE is 1 from a tile's
+first beat to its last beat on s_axis; PERIOD_ACTIVE while a period or a drain
+runs; OUTPUT_ACTIVE from a tile's first output beat reaching the output buffer
+until its last beat has left m_axis. TILES counts a tile when its last beat
+leaves m_axis. The core-domain counters (DROPPED, TILES, STATUS) are reset by
+``core_rst_n`` only.
+
+STATUS, DROPPED and TILES are read from copies that the core loads in the
+``clk`` cycle after each ``clk_ctrl`` edge. A read whose AR handshake is at
+``clk`` edge A returns STATUS as it stands after edge A, TILES with every tile
+whose last beat left m_axis at edge A-1 or before, and DROPPED with every drop
+whose deciding beat was taken at edge A-2 or before. An event at the ports is
+therefore seen by every read whose AR handshake comes two or more ``clk``
+cycles after it, and by none whose handshake comes before it.
 
 Where requests meet
 -------------------
@@ -424,8 +439,9 @@ Resets
      - 8 ``clk`` cycles
      - everything, the control domain included
      - ``s_axis_tready`` and ``m_axis_tvalid`` low from the fourth cycle,
-       AXI4-Lite valids and readies from the eighth; ``s_axis_tready`` rises
-       within 12 cycles of the release, the AXI4-Lite readies within 16
+       AXI4-Lite valids and readies from the eighth; the AXI4-Lite readies
+       rise within 16 cycles of the release; ``s_axis_tready`` stays low after
+       the reset until CTRL.ENABLE is set
    * - ``ctrl_rst_n``
      - 8 ``clk`` cycles
      - the AXI4-Lite slave and the registers
@@ -435,5 +451,10 @@ Resets
      - 8 ``clk`` cycles
      - as ``core_rst_n``
      - as ``core_rst_n``
+
+Cycles of a reset are counted in ``clk``: cycle 1 is the cycle after the first
+rising edge that samples the reset low, and a release is counted the same way
+from the first rising edge that samples it high. The minimum length of 8
+cycles is 8 rising edges that sample the reset low.
 
 The first access may start in the first cycle after the ports' readies rise.

@@ -144,7 +144,7 @@ with ``C`` and ``S`` the cosine and sine table values of the angle:
    inverse:  re = sat16((dr*C - di*S + 2^(T-2)) >>> (T-1))
              im = sat16((di*C + dr*S + 2^(T-2)) >>> (T-1))
 
-``T`` is TW_BITS (package parameter, 12, accepted 10 to 14). Output sample ``j``
+``T`` is TW_BITS, 14 in this design (package parameter, accepted 10 to 14). Output sample ``j``
 of a frame is bin ``bitrev5(j)``.
 
 The sine table has 129 entries, ``Q16[i] = round(sin(pi*i/256) * 32768)``
@@ -256,6 +256,16 @@ unit weights each bin carries ``z = 2 * 768 = 1536``, the combine adds
 ``32 * 1536 * 4 = 196,608``, Q is 3, and the inverse transform puts 24,576 at the
 pixel. EXP is ``3 + 2 - 7 - 6 - 0 = -8``, so the pixel reads 96 photons.
 
+Accuracy: at TW_BITS 14 the specified arithmetic lies within 5.3% of the
+tile's peak of the floating-point reconstruction at any pixel (51.4 LSB at
+most, 4.3 LSB rms), over the 34 unsaturated good tiles of the case sets
+(``model/fre_model.py check``). Most of it is the rounding bias of about
+``2^(U-1)`` LSB that the inverse transform gathers in row 0 and column 0; it is
+largest at pixel (0,0), where it reached the 5.3% on a sparse tile at U 5, and
+outside row 0 and column 0 the error stays within 0.92% of the peak. The bias
+does not scale with the peak, so a tile with a lower peak at the same U reads
+a larger share at pixel (0,0).
+
 Resets
 ------
 
@@ -267,14 +277,21 @@ Its minimum length is 8 cycles of ``clk``. The synchronisers delay its effect:
 ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fourth cycle of the
 reset and every AXI4-Lite ready and valid from the eighth, and all tiles held,
 in transform or in output are lost. After ``core_rst_n`` rises at the port,
-``s_axis_tready`` rises within 12 cycles of ``clk`` and the AXI4-Lite readies
-within 16, when the stretched control reset has ended.
+the AXI4-Lite readies rise within 16 cycles of ``clk``, when the stretched
+control reset has ended. The reset clears CTRL.ENABLE, so ``s_axis_tready``
+stays low after it until software sets ENABLE.
 
 ``ctrl_rst_n`` alone resets the AXI4-Lite slave and every register to its reset
 value (CTRL.ENABLE 0). Its minimum length is 8 cycles of ``clk`` (four control
 cycles). The AXI4-Lite readies and valids are low from the eighth cycle of the
 reset and rise within 8 cycles of ``clk`` after it rises at the port. The core domain goes on: tiles already taken finish with the values
 captured for them, and no new tile is taken until software sets ENABLE again.
+The core shadows of PARAM and the shift vectors take the reset values too, so
+a tile that starts after the reset uses GAIN 0, REPEATS 1 and zero shifts
+until software writes them. A first beat taken before the reset reaches the
+core starts its tile with the values from before the reset; from the seventh
+cycle of the reset on (the sixth, at one of the two control phases) no first
+beat is taken.
 
 Flip-flops have synchronous resets only. The weight tables are SRAMs that no
 reset clears, so software loads them before the first tile. The clock divider

@@ -608,7 +608,7 @@ def check_float(T, report):
     weights = weight_table(T)
     descs = [desc for descs in case_sets().values() for desc in descs
              if desc.framing == 0 and not (lane_sums(desc) == 0x7FFF).any()]
-    worst = dict(lsb=0.0, rms=0.0, use=0.0, peak=0.0)
+    worst = dict(lsb=0.0, rms=0.0, use=0.0, peak=0.0, inner=0.0, corner=0.0)
     for desc in descs:
         pixels, exponent, info = reconstruct(desc, weights, T)
         reference = float_reconstruction(desc, weights, T) * 2.0 ** -exponent
@@ -628,10 +628,13 @@ def check_float(T, report):
         worst["rms"] = max(worst["rms"], rms)
         worst["use"] = max(worst["use"], use)
         worst["peak"] = max(worst["peak"], np.abs(error).max() / peak)
+        worst["inner"] = max(worst["inner"], np.abs(error[1:, 1:]).max() / peak)
+        worst["corner"] = max(worst["corner"], abs(error[0, 0]) / peak)
     passed = worst["use"] <= 1.0
     report(passed, f"tile() vs floating-point reconstruction, {len(descs)} tiles: worst pixel error "
                    f"{worst['lsb']:.1f} LSB, worst rms {worst['rms']:.2f} LSB, worst {worst['peak']:.1e} "
-                   f"of the tile peak, {100 * worst['use']:.0f}% of the limits (2^(U+1) + 16 + peak * 2^(3-T) LSB, "
+                   f"of the tile peak ({worst['corner']:.1e} at pixel (0,0), {worst['inner']:.1e} outside row 0 "
+                   f"and column 0), {100 * worst['use']:.0f}% of the limits (2^(U+1) + 16 + peak * 2^(3-T) LSB, "
                    f"rms 0.15 * 2^U + 2 + peak * 2^(1-T) LSB)")
     return passed
 
