@@ -74,10 +74,7 @@
       "+test=ctrl_reset",
       "+test=reset_length",
       "+test=framing",
-      "+test=random +seed=1",
-      "+test=enable_race",
-      "+test=ctrl_phase",
-      "+test=output_active"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -166,6 +166,12 @@ changed, and that no tile comes out that no good input tile accounts for. A
 run ends with every expected tile out, STATUS 0 and TILES and DROPPED equal
 to the bench's counts. A watchdog ends a run that takes too long.
 
+In every run, from 8 cycles after its first reset and outside shift mode, the
+bench watches ``ctrl_phase`` against the clocking document (Divider and
+control phase): it is never high in two cycles running, low in two only within 8
+cycles of a core reset release, and every AXI4-Lite output changes only at a
+``clk`` edge that ends a cycle with ``ctrl_phase`` high.
+
 Resets are held for a whole number of rising edges. From the eighth cycle of
 a reset until 8 cycles (core) or 4 cycles (control) after its release the
 bench requires every AXI4-Lite ready and valid low, and for a core reset also
@@ -195,7 +201,10 @@ Runs
      - reset
      - random ``m_axis_tready``, held low for 20,000 cycles during the first
        tile and toggling every cycle during the second: no beat lost, repeated
-       or changed, and the input stalls while both tile sets are taken
+       or changed, and the input stalls while both tile sets are taken; then
+       four tiles with ``m_axis_tready`` low for 40,000 cycles while the first
+       one's last beat is on m_axis: every STATUS read during the stall and
+       while the second tile leaves has OUTPUT_ACTIVE
    * - ``registers``
      - reset
      - reset value of every register, strobes on every byte, reserved bits,
@@ -217,12 +226,18 @@ Runs
      - control resets during the input of a tile and while it waits, with
        transfers in flight: both tiles keep their captured values, every
        register returns to its reset value, TILES and DROPPED are kept, a tile
-       offered with ENABLE 0 is held or discarded, later tiles correct
+       offered with ENABLE 0 is held or discarded, later tiles correct; then a
+       tile's first beat offered 0 to 7 cycles after a CTRL write of 0 starts
+       and after a control reset of 8 cycles starts at either control phase
+       (24 trials, the receiver waiting with ``s_axis_tready`` high): each
+       tile held at its first beat or taken whole, and out once, DROPPED 0
    * - ``reset_length``
      - reset
      - resets of 8 cycles (core, control and both) asserted at every cycle of
        a TILES read and of a PARAM write, then from random traffic with
-       framing errors and backpressure; the next tile after them is correct
+       framing errors and backpressure; the next tile after them is correct,
+       and the releases met the divider in the phase whose low phase the
+       release stretches
    * - ``framing``
      - framing
      - every framing code with N from 0 to 4094, a tile cut after 500 pixels
@@ -247,25 +262,6 @@ Runs
      - tiles in random order with bad tiles, input gaps, idle stretches long
        enough for a drain, random ``m_axis_tready``, ``bready`` and ``rready``,
        and register read-backs under traffic
-   * - ``enable_race``
-     - single
-     - a tile's first beat offered 0 to 7 cycles after a CTRL write of 0
-       starts and after a control reset of 8 cycles starts at either control
-       phase, with the receiver waiting and ``s_axis_tready`` high: each tile
-       is held at its first beat or taken whole, and comes out once, DROPPED
-       stays 0
-   * - ``ctrl_phase``
-     - single
-     - 16 core resets of 8 to 23 cycles, four with the control reset, so that
-       releases meet both divider phases: ``ctrl_phase`` never high in two
-       cycles running, low in two only within 8 cycles of a release, and the
-       AXI4-Lite outputs change only at an edge that ends a cycle with
-       ``ctrl_phase`` high
-   * - ``output_active``
-     - single
-     - four tiles at REPEATS 1 with ``m_axis_tready`` low for 40,000 cycles
-       while the first tile's last beat is on m_axis: every STATUS read during
-       the stall and while the second tile leaves has OUTPUT_ACTIVE
 
 Several timings that the interface does not state are fixed by the bench: the
 distance of register writes from first beats given above, the weights being

@@ -1461,6 +1461,8 @@ module fre_tb;
   task automatic start_run(input string cases, input bit weights);
     load_cases(cases);
     apply_reset(1'b1, 1'b1, 16);
+    phase_watch = 1'b1;
+    phase_watch_from = cycle + 8;
     expect_reg(REG_ID, ID_VALUE, "ID after reset");
     if (weights) begin
       load_weights();
@@ -1635,6 +1637,7 @@ module fre_tb;
     stream_tiles(tiles, 1'b0);
     wait_cycles(1000);
     outputs_judged = 1'b0;
+    phase_watch = 1'b0;
     test_mode = 1'b1;
     scan_en = 1'b1;
     for (int i = 0; i < SHIFT_MODE_CYCLES; i++) begin
@@ -1645,6 +1648,8 @@ module fre_tb;
     test_mode = 1'b0;
     scan_in = '0;
     apply_reset(1'b1, 1'b1, 16);
+    phase_watch = 1'b1;
+    phase_watch_from = cycle + 8;
     checked($sformatf("%0d cycles of shift mode from 1,000 cycles after a tile's last beat", SHIFT_MODE_CYCLES));
 
     tiles = '{2};
@@ -1691,6 +1696,8 @@ module fre_tb;
     end
     checked("m_axis_tready random, low for 20,000 cycles in the first tile and toggling every cycle in the second");
     checked("no output beat lost, repeated or changed while held; input stalls while both tile sets are taken");
+    output_active_stall();
+    final_checks(1'b1);
   endtask
 
   task automatic check_strobes(input logic [11:0] address, input logic [31:0] mask, input string name);
@@ -2179,6 +2186,7 @@ module fre_tb;
     check_enable_zero(2);
     tiles = '{2, 3};
     stream_tiles(tiles, 1'b0);
+    enable_race(0);
     final_checks(1'b1);
   endtask
 
@@ -2406,6 +2414,11 @@ module fre_tb;
     checked($sformatf("%0d resets of 8 cycles (core, control, both) at every cycle of a TILES read and a PARAM write",
                       resets_applied - 1));
     checked("readies and valids quiet, first access in the first allowed cycle after each");
+    if (phase_stretches == 0) begin
+      fail("no core reset release met the divider in the phase that stretches a low phase");
+    end
+    checked($sformatf("ctrl_phase at every release: never high in two cycles running, low in two only at a release (%0d stretched low phases), AXI4-Lite outputs changed only after a cycle with ctrl_phase high",
+                      phase_stretches));
 
     load_weights();
     tiles = '{0};
@@ -2565,28 +2578,28 @@ module fre_tb;
     enable_race_trials = enable_race_trials + 1;
   endtask
 
-  task automatic run_enable_race();
-    start_run("single", 1'b1);
-    require_tiles(1);
+  task automatic enable_race(input int tile);
     for (int kind = 0; kind < 3; kind++) begin
       for (int offset = 0; offset < 8; offset++) begin
-        enable_race_trial(0, kind, offset);
+        enable_race_trial(tile, kind, offset);
       end
     end
     wait_outputs("first beats around ENABLE falling");
     expect_reg(REG_DROPPED, 32'h0, "DROPPED after first beats around ENABLE falling");
     checked($sformatf("%0d first beats offered 0 to 7 cycles after a CTRL write of 0 starts and after a control reset of 8 cycles starts at both control phases: each tile held or taken whole and sent, none lost or dropped",
                       enable_race_trials));
-    final_checks(1'b1);
   endtask
 
   // ---------------------------------------------------------------------------
   // ctrl_phase is high in each clk cycle that ends with a rising clk_ctrl edge
-  // (interface and clocking, Divider and control phase). Seen from the ports:
+  // (clocking document, Divider and control phase). Seen from the ports:
   // it is never high in two cycles running, it is low in two cycles running
   // only where a core reset release stretches a low phase, and the AXI4-Lite
   // outputs change only at an edge that ends a cycle with ctrl_phase high.
+  // Watched in every run from 8 cycles after its first reset, except in shift
+  // mode; the reset_length run's core resets meet both divider phases.
   bit phase_watch = 1'b0;
+  int phase_watch_from = 32'h7FFF_FFFF;
   logic phase_previous = 1'b0;
   logic phase_before = 1'b0;
   logic [37:0] axil_previous = '0;
@@ -2601,7 +2614,7 @@ module fre_tb;
     if (core_rst_n === 1'b0) begin
       phase_release_cycle = cycle;
     end
-    if (phase_watch) begin
+    if (phase_watch && cycle >= phase_watch_from) begin
       phase_cycles = phase_cycles + 1;
       if (ctrl_phase !== 1'b0 && ctrl_phase !== 1'b1) begin
         fail("ctrl_phase unknown");
@@ -2626,33 +2639,12 @@ module fre_tb;
     axil_previous = axil_now;
   end
 
-  task automatic run_ctrl_phase();
-    logic [31:0] data;
-    bit done;
-    start_run("single", 1'b0);
-    wait_cycles(4);
-    phase_watch = 1'b1;
-    for (int length = 8; length < 24; length++) begin
-      apply_reset(1'b1, length >= 20, length);
-      expect_reg(REG_ID, ID_VALUE, "ID after a core reset");
-      check_first_access("a core reset");
-      write_reg(REG_PARAM, 32'(length) & 32'h707, done);
-      expect_shadow(REG_PARAM, "PARAM after a core reset");
-      wait_cycles(length % 3);
-    end
-    phase_watch = 1'b0;
-    if (phase_stretches == 0) begin
-      fail("no core reset release met the divider in the phase that stretches a low phase");
-    end
-    checked($sformatf("16 core resets (4 with the control reset) of 8 to 23 cycles at both divider phases, %0d with a stretched low phase: ctrl_phase never high in two cycles running, low in two only at a release, AXI4-Lite outputs changed only after a cycle with ctrl_phase high (%0d cycles watched)",
-                      phase_stretches, phase_cycles));
-  endtask
 
   // ---------------------------------------------------------------------------
   // STATUS.OUTPUT_ACTIVE from a tile's first output beat reaching the output
   // buffer until its last beat has left m_axis, also while the next tile's
   // first beats come in behind a stalled last beat (interface, Registers).
-  task automatic run_output_active();
+  task automatic output_active_stall();
     int tiles[$];
     logic [31:0] status;
     bit done;
@@ -2661,8 +2653,8 @@ module fre_tb;
     logic [31:0] read_value[$];
     int second_end;
     int judged;
-    start_run("single", 1'b1);
-    require_tiles(4);
+    int tiles_before;
+    tiles_before = out_tiles;
     tiles = '{0, 1, 2, 3};
     m_long_run = 40000;
     m_stall_done = 1'b0;
@@ -2683,7 +2675,7 @@ module fre_tb;
           wait_cycles(1000);
         end
         // back to back while the second tile leaves
-        while (out_tiles < 2) begin
+        while (out_tiles < tiles_before + 2) begin
           read_start.push_back(cycle);
           read_reg(REG_STATUS, status, done);
           read_end.push_back(done ? cycle : -1);
@@ -2708,7 +2700,6 @@ module fre_tb;
       end
     join
     m_mode = 0;
-    final_checks(1'b1);
   endtask
 
   // run selection
@@ -2733,7 +2724,7 @@ module fre_tb;
     -> run_event;
     wait_cycles(2);
     if (!(name == "workload" || name == "single" || name == "sparse" || name == "params" || name == "drain" || name == "backpressure" || name == "registers" || name == "core_reset" || name == "ctrl_reset" || name == "reset_length" || name == "framing" || name == "random"
-          || name == "shift_mode" || name == "enable_race" || name == "ctrl_phase" || name == "output_active")) begin
+          || name == "shift_mode")) begin
       fail($sformatf("unknown run %s", name));
       finish_run();
     end
@@ -2816,7 +2807,7 @@ module fre_tb;
   initial begin : ctrl_reset_process
     @(run_event);
     if (run_name == "ctrl_reset") begin
-      watchdog_cycles = 300000;
+      watchdog_cycles = 800000;
       run_ctrl_reset();
       finish_run();
     end
@@ -2858,31 +2849,7 @@ module fre_tb;
     end
   end
 
-  initial begin : enable_race_process
-    @(run_event);
-    if (run_name == "enable_race") begin
-      watchdog_cycles = 1000000;
-      run_enable_race();
-      finish_run();
-    end
-  end
 
-  initial begin : ctrl_phase_process
-    @(run_event);
-    if (run_name == "ctrl_phase") begin
-      watchdog_cycles = 200000;
-      run_ctrl_phase();
-      finish_run();
-    end
-  end
 
-  initial begin : output_active_process
-    @(run_event);
-    if (run_name == "output_active") begin
-      watchdog_cycles = 300000;
-      run_output_active();
-      finish_run();
-    end
-  end
 
 endmodule
