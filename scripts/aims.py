@@ -120,8 +120,8 @@ def read_targets(path):
         raise InputError(f"{path}: no output of the target check of {TOP}, its last line: {last}")
     first = line_match(text, path, rf"{TOP}: \S+, ", rf"^{TOP}: (\S+), (\d+) standard cells of ")
     values = {}
-    flat = line_match(text, path, rf"(pass|FAIL)  {TOP} flat hold buffers: ",
-                      r"^(?:pass|FAIL)  \S+ flat hold buffers: [\d.]+ of [\d.]+ um2 .*, ([\d.]+)% \(target under")
+    flat = line_match(text, path, rf"note  {TOP} whole-design hold buffers: ",
+                      r"^note  \S+ whole-design hold buffers: [\d.]+ of [\d.]+ um2 .*, ([\d.]+)% \(a figure")
     values["hold_share_flat"] = number(flat.group(1))
     head = re.search(r"^\s+level\s+copies\s+hold buffers\s+hold um2\s+cell um2\s+own share\s+of the flat$",
                      text, re.M)

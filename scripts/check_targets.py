@@ -245,17 +245,15 @@ def main():
     cells, cell_area, slvt = counts["cells"], counts["cell_area"], counts["slvt"]
     print(f"{level}: {source}, {cells} standard cells of {cell_area:.1f} um2, {counts['blocks']} macros and partitions")
 
-    # With its partitions given, the level's own hold share is a figure and the
-    # share over the whole design, every partition copy counted, is the target.
+    # The target is judged on the level's own standard cells, as for every
+    # level. With its partitions given, the share over the whole design, every
+    # partition copy counted, is printed as a figure only.
     hold, hold_area = counts["hold"], counts["hold_area"]
     share = 100.0 * hold_area / cell_area
     kinds = sorted(set(hold))
     text = (f"hold buffers: {len(hold)} cells of {hold_area:.1f} um2, {share:.2f}% of its own cell area"
             + (f", masters {', '.join(kinds[:6])}" if kinds else ""))
-    if partitions:
-        print(f"note  {level} {text} (a figure; the target is judged over the whole design below)")
-    else:
-        result(share < HOLD_BUFFER_SHARE, f"{text} (target under {HOLD_BUFFER_SHARE:.0f}%)")
+    result(share < HOLD_BUFFER_SHARE, f"{text} (target under {HOLD_BUFFER_SHARE:.0f}%)")
     for master, _, _, inner in partitions:
         kinds += sorted(set(inner["hold"]))
     non_buffers = sorted({master for master in kinds if not re.match(r"^(BUF|HB)", master)})
@@ -268,9 +266,9 @@ def main():
         total_hold = sum(copies * entry["hold_area"] for _, copies, entry in rows)
         copies_text = ", ".join(f"{copies} x {master}" for master, copies, _, _ in partitions)
         share = 100.0 * total_hold / total_cells
-        result(share < HOLD_BUFFER_SHARE,
-               f"flat hold buffers: {total_hold:.1f} of {total_cells:.1f} um2 of standard cells in the level and "
-               f"{copies_text}, {share:.2f}% (target under {HOLD_BUFFER_SHARE:.0f}%)")
+        print(f"note  {level} whole-design hold buffers: {total_hold:.1f} of {total_cells:.1f} um2 of standard cells "
+              f"in the level and {copies_text}, {share:.2f}% (a figure; the target is judged on the level's own "
+              f"cells above)")
         print(f"      {'level':<12} {'copies':>6} {'hold buffers':>12} {'hold um2':>10} {'cell um2':>11} "
               f"{'own share':>9} {'of the flat':>11}")
         for name, copies, entry in rows:
