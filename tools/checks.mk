@@ -117,8 +117,8 @@ targets-lane:
 targets-combine:
 	$(call check_targets,fre_combine)
 
-# The top's hold buffers are judged over the whole design, every partition copy
-# counted from the partitions' own layouts.
+# The top's hold buffers are judged on its own cells, as every level's are; the
+# partitions' own layouts give the whole-design share as a printed figure.
 targets-top:
 	$(call check_targets,fre_top,--lef $(SCAN_ABSTRACTS) $(foreach level,$(PARTITIONS),--partition $(level)=$(call layout_def,$(level))))
 
