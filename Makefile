@@ -57,6 +57,10 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQN
 export PLATFORM_DIR LIB_FILES TECH_LEF SC_LEFS MACRO_LEFS DONT_USE_CELLS
 KIT := $(PLATFORM_DIR) $(LIB_FILES) $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(DONT_USE_CELLS)
 
+# A level's constraints are its own files and the shared environment. Defined
+# before the includes, whose rules expand it as they are read.
+level_sdc = $(SDC_$(1)) $(wildcard $(CONSTRAINTS)/$(1).*sdc $(CONSTRAINTS)/fre_environment.sdc)
+
 include tools/tools.mk tools/checks.mk
 -include $(filter-out tools/tools.mk,$(wildcard mk/*.mk))
 
@@ -81,8 +85,6 @@ else \
 fi
 endef
 
-# A level's constraints are its own files and the shared environment.
-level_sdc = $(SDC_$(1)) $(wildcard $(CONSTRAINTS)/$(1).*sdc $(CONSTRAINTS)/fre_environment.sdc)
 LEVEL_SDC = $(call level_sdc,$*)
 LAYOUT_SETTINGS = flow/common.tcl flow/$*.tcl $(LEVEL_SDC) $(BLOCK_LEFS_$*) $(BLOCK_LIBS_$*)
 
