@@ -30,6 +30,9 @@ set core_clock clk_core
 set ctrl_clock clk_ctrl
 source [file join [file dirname [info script]] fre_top.ports.sdc]
 
+# control-domain loads into core registers, taken only after a control edge
+source [file join [file dirname [info script]] fre_top.control.sdc]
+
 # resets
 # Both resets are asynchronous to clk and each enters a two-flop synchroniser, so
 # only the wire to the first stage is bounded, to one core cycle.

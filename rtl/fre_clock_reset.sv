@@ -73,6 +73,26 @@ module fre_clock_reset #(
     ctrl_phase <= (phase_load | divider) & ~release_coming;
   end
 
+  // ctrl_phase is high in the cycle that a rising divider edge ends and in no
+  // other. The top's constraints move the hold check of the control loads into
+  // the tile parameters' shadows and the weight commit on this ground. The
+  // check starts at the first release, where the divider takes its phase,
+  // since a simulation starts the divider from any state.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && core_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!checks_armed) $rose(divider) == $past(ctrl_phase))
+    else $error("ctrl_phase does not mark the rising edge of the control clock's divider");
+
   BUFx4_ASAP7_75t_R u_ctrl_clock_buffer (
     .A (divider),
     .Y (divider_buffered)
