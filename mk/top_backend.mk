@@ -35,7 +35,7 @@ TOP_BACKEND_SETTINGS = flow/backend.tcl flow/common.tcl flow/fre_top.tcl $(call 
   tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) \
   $(call budget_views,slow) $(call budget_views,fast) $(call top_views,typical)
 
-TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 5_4_limits 6_final
+TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 5_3_shift 5_4_limits 6_final
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call budget_views,slow)
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast = $(call corner_libs,FF) $(MACRO_LIBS) $(call budget_views,fast)
 
@@ -67,9 +67,14 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_grt.odb flow/route.tcl $(TOP_BACKEND_SETT
 $(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_route.odb flow/eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/eco.tcl,$<),5_3_eco)
 
+# Hold in the shift mode, repaired on the routed top against that mode's
+# constraints (flow/shift_eco.tcl)
+$(TOP_DIR)/5_3_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/shift_eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_mode,flow/shift_eco.tcl,$<,$(CONSTRAINTS)/fre_top.shift.sdc),5_3_shift)
+
 # Slew and capacitance limits that the routed top still breaks, where timing
 # met and the ECO stage repaired nothing (flow/limits_eco.tcl)
-$(TOP_DIR)/5_4_limits.odb: $(TOP_DIR)/5_3_eco.odb flow/limits_eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
+$(TOP_DIR)/5_4_limits.odb: $(TOP_DIR)/5_3_shift.odb flow/limits_eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/limits_eco.tcl,$<),5_4_limits)
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_limits.odb flow/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
