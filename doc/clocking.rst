@@ -786,18 +786,35 @@ accumulator's are in the south-west ninth.
 What limits the top
 ~~~~~~~~~~~~~~~~~~~
 
-The top misses the target of 10% of its own cell area by a wide margin, and
-what limits it is the clock tree that its registers share. The top's
-registers hang on a tree of some 515 ps at SS (337 ps at FF), behind 29
-clock gates on the core clock and 80 on the control clock. A hold check
+In the layouts of run 018 the top's own hold buffers are 4,857 cells of
+322.9 um2, 9.60% of its own cell area, under the 10% target, which is judged
+on the top's own standard cells as on every level's (the whole design reads
+5.3%). Two rules of the top's constraints and layout set that figure.
+
+The control registers load the tile parameters' shadows and the weight
+commit's data and address only through gates whose enables carry
+``~ctrl_phase``, so these registers never take data at a ``clk`` edge at
+which ``clk_ctrl`` rises. The functional mode checks the hold of those loads
+one ``clk`` cycle back, at the edge before the launch (the top's control-load
+constraints); on the same layout without that, repair had put 2,335 of 6,913
+buffers on them. ``fre_clock_reset`` asserts the ground of the rule, that
+``ctrl_phase`` marks each rising edge of the divider, and the top-level
+testbench watches it at the ports in every run. In the shift mode the
+control registers take the port clock through the clock mux's test input,
+and a capture cycle may clock these loads at the launch edge, so the layout
+repairs that mode's hold on the routed top in a stage of its own (179
+buffers in run 018).
+
+What remains is limited by the clock tree that the top's registers share.
+The top's registers hang on a tree of some 480 ps at SS (330 ps at FF),
+behind the gates of the core clock and the control clock. A hold check
 between registers on different gated branches pays the 5% derate on both
 parts of the clock paths that are not shared, which begin at or above the
-gates, on top of the spread of the branches themselves (67 ps over the
-top's core registers at FF). The scan chains and the shift copies of the
-tile parameters and the sequencer cross such branches by design, and they
-take 14.4 of the 18.2 points. The
-partitions' registers sit under trees of about 275 ps at SS with fewer
-gates, and they need 4.1% and 4.5%.
+gates, on top of the spread of the branches themselves. The tile
+parameters' set copies (1,042 buffers) and the sequencer's shift stations
+(1,006) take the shadows' and the copies' values across such branches by
+design. The partitions' registers sit under trees of about 275 ps at SS
+with fewer gates, and they need 4.1% and 4.5%.
 
 Run 010 started from buffers alone and tried three changes, each on a
 layout of its own:
@@ -828,9 +845,9 @@ layout of its own:
      - 18.2%
      - yes
 
-The share stays open. The scan chains, stitched by location, are the largest
-class, and chains that keep to one gated branch where they can would need
-fewer buffers. That was tried in run 017 (below).
+After run 010 the scan chains, stitched by location, were the largest class;
+run 017 stitched the top's chains again by clock branch (below), and run 018
+moved the control loads' functional hold check (above).
 
 Recovery aims of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -159,20 +159,15 @@ the ``clk_core`` reference, their data leaves 20 ps late and has 336 ps, not
 may change 20 ps before the reference, and their path must add those 20 ps
 of delay to meet the engine's minimum input delay of 0.
 
-The table below gives release 1.3's figures, the layouts handed off. The top's layout
-at the head of the repository (run 017, candidate 017l, not yet a release)
-moves the I/O reference by +19.9 / +16.4 / +14.8 ps on ``clk_core`` at SS /
-TT / FF (501.4 / 397.4 / 343.1 ps), because its registers now wait for the
-lanes' instead of coming some 17 ps ahead of them. That is an interface
-change, and it will be stated with the release that carries it.
-
-The figures below are from flat timing of the layouts of run 014 (the top at
-commit 06c2769, the partitions as in run 012) and from the partitions' routed
-views of the same layouts. Flat timing of run 015's layout (979cd63, one
-cell changed on the ``test_mode`` tree) gave the same figures. The arrival
-of a neighbour's clock is set against the I/O reference. The mean over the
-top's port registers is given for comparison only, and the sign-off keeps
-each port register within 44.4 ps (5% of the period) of the mean.
+The table below gives the figures of release 1.4, from flat timing of the
+layouts of run 018 (commit 04a98fd) and from the partitions' routed views of
+the same layouts. The I/O reference lies within 2.5 ps of release 1.3's at
+every corner and clock (release 1.3: 481.5 / 381.0 / 328.3 ps on
+``clk_core`` at SS / TT / FF), so the interface's timing is unchanged. The
+arrival of a neighbour's clock is set against the I/O reference. The mean
+over the top's port registers is given for comparison only, and the
+sign-off keeps each port register within 44.4 ps (5% of the period) of the
+mean.
 
 .. list-table::
    :header-rows: 1
@@ -182,29 +177,31 @@ each port register within 44.4 ps (5% of the period) of the mean.
      - TT
      - FF
    * - I/O reference, ``clk_core`` (func)
-     - 481.5 ps
-     - 381.0 ps
-     - 328.3 ps
+     - 482.2 ps
+     - 382.6 ps
+     - 330.7 ps
    * - I/O reference, ``clk_ctrl`` (func)
-     - 478.0 ps
-     - 363.6 ps
-     - 302.2 ps
+     - 476.8 ps
+     - 364.3 ps
+     - 303.4 ps
    * - I/O reference, ``clk_shift`` (shift)
-     - 483.0 ps
-     - 381.1 ps
-     - 327.5 ps
-   * - mean ``clk_core`` arrival at the top's 273 port registers
-     - 477.0 ps
-     - 376.7 ps
-     - 324.0 ps
-   * - ``fre_lane`` clock-port latency, mean over its registers
-     - 260.8 ps
-     - 199.3 ps
-     - 166.7 ps
-   * - ``fre_combine`` clock-port latency, mean over its registers
-     - 267.8 ps
-     - 207.2 ps
-     - 175.0 ps
+     - 483.5 ps
+     - 382.7 ps
+     - 330.0 ps
+   * - mean ``clk_core`` arrival at the top's 269 port registers
+     - 474.6 ps
+     - 376.6 ps
+     - 325.7 ps
+   * - ``fre_lane`` clock-port latency, mean over its registers, at the
+       design slew
+     - 279.0 ps
+     - 212.2 ps
+     - 175.9 ps
+   * - ``fre_combine`` clock-port latency, mean over its registers, at
+       the design slew
+     - 276.8 ps
+     - 213.0 ps
+     - 179.4 ps
 
 Partition clock ports
 ---------------------
@@ -220,7 +217,7 @@ read them at the real slew in any case. Release 1.3 took the latency with an
 ideal edge (260.8 ps for the lane at SS), and the top's clock reports then put
 the lanes' registers 16 to 17 ps earlier than flat timing did.
 
-.. list-table:: Design clock-port slew and clock-port latency (mean over the registers), routed partitions of release 1.3
+.. list-table:: Design clock-port slew and clock-port latency (mean over the registers), routed partitions of releases 1.3 and 1.4
    :header-rows: 1
 
    * - Partition
@@ -239,13 +236,15 @@ the lanes' registers 16 to 17 ps earlier than flat timing did.
      - 276.8 / 213.0 / 179.4 ps
      - 267.8 / 207.2 / 175.0 ps
 
-Each design slew is the next 5 ps step at least 2 ps above the worst copy's
-slew in flat timing: in release 1.3 lane 2 read 99.9 ps at SS and the
-combine 28.1 ps, and the lane's values rose with the top's layouts of run
-017 (lane 2 at 106.1 ps at SS and 95.4 ps at TT and FF). Flat timing reads
-the slew at the copy's first clock cell, about 2 ps past the port's own
-wire. The values are ``CLOCK_PORT_SLEW_<level>_<corner>`` in
-``mk/backend.mk``.
+Each design slew was set as the next 5 ps step at least 2 ps above the worst
+copy's slew in flat timing of run 017's layouts (lane 2 at 106.1 ps at SS and
+95.4 ps at TT and FF; the combine 28.1 ps). In release 1.4's top layout (run
+018) lane 2 reads 108.2 ps at SS, 104.8 ps at TT and 104.2 ps at FF, over
+the lane's design slew at TT and FF, and flat timing fails there (listed in
+the release notes as open). The other lanes read 91.6 ps or less at SS and
+the combine 22.2 ps. Flat timing reads the slew at the copy's first clock
+cell, about 2 ps past the port's own wire. The values are
+``CLOCK_PORT_SLEW_<level>_<corner>`` in ``mk/backend.mk``.
 
 Resets
 ------

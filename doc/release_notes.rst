@@ -1,17 +1,78 @@
 Release notes
 =============
 
-Release 1.4, in preparation
----------------------------
+Release 1.4
+-----------
 
-Not released. The head of the repository carries the first part of the
-recovery work (run 017): the partitions' clock-port latency at a design
-slew, the shift mode's insertion and skew judged in flat timing, the divider
-off the scan chains, and the top's own chains stitched again by clock
-branch. Its candidate top layout (017l) is not signed off, and it moves the
-I/O reference by +14.8 to +19.9 ps, which the release will state as an
-interface change. Release 1.3 is rebuilt from its own commit: check out
-a714db9 and run ``make signoff`` with an empty ``build/``.
+Release 1.4 hands over the layouts of run 018
+(runs/018_top_faults_and_control_loads.rst), built at commit 04a98fd by one
+``make signoff`` in a fresh clone with an empty ``build/``. The commits
+after it add console outputs, run records, documents and the listing of an
+open item; they change no layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run (``--record``)
+     - Release run
+   * - fre_lane
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - fre_combine
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - fre_top
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Receiver: ``s_axis_tready`` is formed from ENABLE as it will stand in the
+  cycle it admits, so a first beat that meets ENABLE falling (a CTRL write
+  of 0 or a control reset) is held or starts a tile that is sent; before, it
+  could be taken and thrown away with its tile lost.
+- Clock and reset: ``ctrl_phase`` is high exactly in the cycles that end
+  with a rising ``clk_ctrl`` edge, at a core reset release too; before, it
+  was high in two cycles running in about half of all releases. A release
+  now reaches the reset registers one cycle later (two after the
+  synchroniser's output); an assertion is as fast as before.
+- Output formatting: OUTPUT_ACTIVE counts the tiles in the output path, so
+  it stays set while a tile leaves after a stall on the previous one's last
+  beat.
+- The specification, interface and verification documents state TW_BITS 14,
+  ``s_axis_tready`` after a core reset, the counting of reset cycles, writes
+  to read-only registers and reserved bits, the STATUS bits, the age of a
+  register read, the core shadows on ``ctrl_rst_n``, first beats during a
+  control reset and the accuracy of the reconstruction.
+- The hold-buffer target is judged on each level's own cells, the top's
+  included (9.60%, met). The functional mode checks the hold of the control
+  loads into the tile parameters' shadows and the weight commit one cycle
+  back, and a layout stage repairs the shift mode's hold on the routed top.
+- From the recovery work of run 017: the partitions' clock-port latency at a
+  design slew, the shift mode's insertion and skew judged in flat timing,
+  the divider off the scan chains, the top's chains stitched again by clock
+  branch. Sign-off hold at the top is +5.3 ps (shift) and +10.2 ps (func) at
+  FF, port skew 20.4 / 18.3 ps at SS / FF.
+- The top's layout stages depend on its constraint files again (a build
+  fault: a constraints change did not re-run the top's clock tree and
+  routes).
+- The I/O reference moved by at most 2.5 ps from release 1.3's at every
+  corner and clock; the interface's timing is unchanged.
+
+Open items
+~~~~~~~~~~
+
+- Flat timing fails at TT and FF on one check: lane 2's clock pin sees
+  104.8 ps and 104.2 ps against the lane's design slew of 100 ps
+  (``signoff/pending``, ``flat:clock_port_slew``). Every slack, insertion,
+  skew and port budget of flat timing passes.
+- The shift mode's insertion is 593.4 ps against 595 ps, and its sign-off
+  hold at FF +5.3 ps.
+
+Release 1.3 is rebuilt from its own commit: check out a714db9 and run
+``make signoff`` with an empty ``build/``.
 
 Release 1.3
 -----------

@@ -47,3 +47,7 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-25,fre_top,80421aa,route,5.1,0.0,15.3,13,0,,,chains by clock branch; divider off the chains; 6352 hold buffers; flat passes at SS and fails at TT/FF on lane 2 clock slew and one port hold (run 017j)
 2026-12-25,fre_top,7456b14,route,20.0,0.0,15.4,4,0,,,lane design slew 100 ps at TT/FF; 6175 hold buffers; flat timing 6 of 6 (run 017l)
 2026-12-25,fre_top,7456b14,signoff,29.5,0.0,11.0,4,0,3396.2,23068,whole run without --record: 29 passed; record fails (cell area 3396.2 against recorded 3655.6); hold at FF +11.0 ps both modes; port skew 23.0/24.8 ps (run 017l)
+2026-12-25,fre_top,1ea3d1d,route,30.3,0.0,10.4,,0,3536.3,24084,three faults of the top mended; 6913 hold buffers 13.66% of its own cells (target now judged on its own cells: FAIL) (run 018, build of the working tree with that RTL)
+2026-12-25,fre_top,ce4521a,route,19.5,0.0,12.5,,0,3351.5,21413,control loads' functional hold check one cycle back: 4678 hold buffers 9.30%; shift mode hold -17.3 ps at FF (run 018 trial)
+2026-12-25,fre_top,04a98fd,route,19.5,0.0,12.5,152,0,3362.8,21592,shift-mode hold stage at 10 ps margin: 4857 hold buffers 9.60%; shift hold +10.1 ps at FF (run 018)
+2026-12-25,fre_top,04a98fd,signoff,25.5,0.0,5.3,152,0,3362.8,21592,one make signoff from an empty build/: SIGNOFF PASS lane 28 combine 28 top 29; targets met; flat timing fails at TT/FF on lane 2 clock-port slew only; aims 18 of 25 (run 018)

@@ -1,6 +1,6 @@
 name,figure,value
-fre_combine,bench_steady_from_ns,42751
-fre_combine,bench_steady_to_ns,86436
+fre_combine,bench_steady_from_ns,42752
+fre_combine,bench_steady_to_ns,86437
 fre_combine,bench_tile_cycles,16384
 fre_combine,cell_area_um2,2980.66
 fre_combine,core_area_um2,18930.8
@@ -14,8 +14,8 @@ fre_combine,setup_slack_ns,0.016814
 fre_combine,synth_cells,16670
 fre_combine,timed_endpoints,19910
 fre_combine,wire_length_um,160294
-fre_lane,bench_steady_from_ns,42751
-fre_lane,bench_steady_to_ns,86436
+fre_lane,bench_steady_from_ns,42752
+fre_lane,bench_steady_to_ns,86437
 fre_lane,bench_tile_cycles,16384
 fre_lane,cell_area_um2,3448.53
 fre_lane,core_area_um2,37263
@@ -24,24 +24,25 @@ fre_lane,excepted_endpoints,0
 fre_lane,exceptions,3
 fre_lane,hold_slack_ns,0.012758
 fre_lane,period_ns,0.8889
-fre_lane,power_mw,63.1695
+fre_lane,power_mw,63.169
 fre_lane,setup_slack_ns,0.014649
 fre_lane,synth_cells,19711
 fre_lane,timed_endpoints,21541
 fre_lane,wire_length_um,293860
-fre_top,bench_steady_from_ns,42751
-fre_top,bench_steady_to_ns,86436
+fre_top,bench_steady_from_ns,42752
+fre_top,bench_steady_to_ns,86437
 fre_top,bench_tile_cycles,16384
-fre_top,cell_area_um2,3655.57
+fre_top,cell_area_um2,3362.83
 fre_top,core_area_um2,235607
 fre_top,die_area_um2,235607
-fre_top,excepted_endpoints,8
-fre_top,exceptions,7
-fre_top,hold_slack_ns,0.002188
+fre_top,excepted_endpoints,662
+fre_top,exceptions,8
+fre_top,hold_slack_ns,0.005304
 fre_top,max_delays_ns,0.8889
+fre_top,multicycles,1
 fre_top,period_ns,0.8889
-fre_top,power_mw,287.48
-fre_top,setup_slack_ns,0.026576
-fre_top,synth_cells,11018
-fre_top,timed_endpoints,30164
-fre_top,wire_length_um,434393
+fre_top,power_mw,287.856
+fre_top,setup_slack_ns,0.025511
+fre_top,synth_cells,11014
+fre_top,timed_endpoints,30181
+fre_top,wire_length_um,451744
