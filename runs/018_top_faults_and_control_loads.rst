@@ -133,7 +133,7 @@ Release runs
 SIGNOFF PASS for the lane (29 checks, ``-j 3``), the combine (29, ``-j 3``)
 and the top (30, ``-j 4``, its ``record`` check passing against the figures
 that the whole run recorded). ``make handoff`` built all 47 views from the
-same build; its manifest lists the flat-timing reports of TT and FF as
+same build; its manifest lists the flat-timing reports at FF (both modes) as
 FAIL. ``make signoff-consoles`` with ``RELEASE_DIR=build/release`` copied the
 consoles into runs/signoff/.
 
