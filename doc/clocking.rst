@@ -852,9 +852,8 @@ moved the control loads' functional hold check (above).
 Recovery aims of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.3 signs off every level, but the top spends a fifth of its own
-cell area on hold buffers and several margins are thin. The next release
-keeps the function, ports, outline and every target above, and aims at the
+Release 1.3 signed off every level, but its top spent a fifth of its own
+cell area on hold buffers and several margins were thin. Release 1.4 keeps the function, ports, outline and every target above, and aims at the
 figures below. They are aims, not sign-off limits: ``make aims`` reads them
 from the sign-off, flat timing and target reports after those have run,
 prints each as met or missed, and fails only when a report is missing or a
@@ -914,8 +913,9 @@ the chains lose its one flop of coverage.
 In the candidate layout of run 017 (017l) the top's own hold buffers fell
 from 10,498 in the baseline (9,687 in release 1.3) to 6,175, 12.83% of its
 own cell area, and the flat share from 7.15% to 5.86%. The buffers that end
-on a scan input fell from 3,370 to 44. The largest class
-is now the tile parameters' set copies, each taken from a shadow register
+on a scan input fell from 3,370 to 44. In release 1.4's layout (run 018),
+after the control loads' hold check moved (What limits the top), the largest
+class is the tile parameters' set copies, each taken from a shadow register
 under another gate. The set gates stand beside the input ports, far from
 their registers, so their branches run long wires below the gate, which come
 relatively later at FF than the buffered branches. On the global route of
