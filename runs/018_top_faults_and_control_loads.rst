@@ -147,3 +147,9 @@ Open
   control loads that the shift-mode stage repairs with a 10 ps margin on the
   flow's own extraction.
 - The shift mode's insertion, 593.4 ps, is 1.6 ps inside 595 ps.
+
+CI
+--
+
+``make ci`` in a fresh clone at 6fb64e8 with an empty HOME and an empty
+build folder: 11 passed, 0 failed.
