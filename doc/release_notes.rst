@@ -8,7 +8,9 @@ Release 1.4 hands over the layouts of run 018
 (runs/018_top_faults_and_control_loads.rst), built at commit 04a98fd by one
 ``make signoff`` in a fresh clone with an empty ``build/``. The commits
 after it add console outputs, run records, documents and the listing of an
-open item; they change no layout.
+open item; they change no layout. Release 1.4 is not signed off: the
+project's flat timing fails at TT and FF (open items below), though the
+sign-off command passes at every level.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +68,7 @@ Open items
 
 - Flat timing fails at TT and FF on one check: lane 2's clock pin sees
   104.8 ps and 104.2 ps against the lane's design slew of 100 ps
-  (``signoff/pending``, ``flat:clock_port_slew``). Every slack, insertion,
+  (``signoff/pending``, ``flat_clock_port_slew``). Every slack, insertion,
   skew and port budget of flat timing passes.
 - The shift mode's insertion is 593.4 ps against 595 ps, and its sign-off
   hold at FF +5.3 ps.

@@ -30,7 +30,9 @@ combine are untouched, and their layouts came out byte for byte those of
 release 1.3. No ECO or metal-change script or patch of an earlier release
 stands outside the flow.
 
-Signed off: the whole sign-off runs of that call, with `--record`, read
+Release 1.4 is not signed off: the project's flat timing, one of the
+scripts that sign-off needs beside the sign-off command, fails at TT and FF
+(below). The whole sign-off runs of that call, with `--record`, read
 `SIGNOFF PASS` for the lane (28 checks), the combine (28) and the top (29),
 and `signoff run --release` of each level on the same build read
 `SIGNOFF PASS` for the lane (29 checks), the combine (29) and the top (30). The lock check ran and passed at every level.
@@ -43,7 +45,7 @@ figure); the four-state reset check and the scan shift of all three levels
 every slack, insertion, skew and port budget passes at every corner, but it
 FAILS at TT and FF in both modes on one check: lane 2's clock pin sees 104.8
 ps at TT and 104.2 ps at FF against the lane's design slew of 100 ps. That
-miss is open and listed in `signoff/pending` (`flat:clock_port_slew`).
+miss is open and listed in `signoff/pending` (`flat_clock_port_slew`).
 `make aims` met 18 of 25 aims; the seven missed are the I/O reference
 against the baseline layout of run 017, while against release 1.3 it moved
 by at most 2.5 ps, so the interface's timing is unchanged.
