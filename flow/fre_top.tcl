@@ -165,7 +165,10 @@ set control_functional_pin u_clock_reset.u_ctrl_clock_mux.u_select/A1
 set control_test_pin u_clock_reset.u_ctrl_clock_mux.u_select/B1
 
 set partition_clock_pin clk
-set spine_buffer BUFx16f_ASAP7_75t_SL
+# The spine's buffers drive long wires to single loads, where a smaller input
+# loads the wire's end less: BUFx12f brought the lanes' clock pins 4 ps
+# earlier at SS than BUFx16f on the trial global route (run 019).
+set spine_buffer BUFx12f_ASAP7_75t_SL
 set spine_root_drop 4.0
 set rib_rise 5.94
 
@@ -173,18 +176,44 @@ set rib_rise 5.94
 # top's mean register arrival. Pads go in front of a rib driver for the
 # coarse part, and the driver takes the size of these that comes closest.
 set spine_tolerance 3.0
-# The top's registers lead the partitions' by about this much at SS, within
-# half the step of one root pad, both in ps (top_cts.tcl, balance at SS).
-set root_lead 10.0
+# The top's registers lead the partitions' by about this much at SS, in ps,
+# by whole root pads of about root_pad_step and a last one of one of the
+# sizes below (top_cts.tcl, balance at SS). The lead counts from each
+# partition's clock-port latency at its design slew (mk/backend.mk). The
+# lanes' pins see some 40 ps at SS against their design slew of 110 ps, so
+# their registers come some 7 ps before that latency, and the top leads their
+# real mean by some 16 ps, as it did in run 018 (flat timing, run 019: the
+# top's registers at 481.9 ps, the lanes' at 485.9 to 494.2 ps).
+set root_lead 23.0
 set root_pad_step 15.5
+set root_last_pads {}
+foreach size {BUFx2_ASAP7_75t BUFx3_ASAP7_75t BUFx4f_ASAP7_75t BUFx6f_ASAP7_75t BUFx8_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t} {
+  foreach vt {SL L R} {
+    lappend root_last_pads ${size}_$vt
+  }
+}
+# Hold repair after the tree and on the global routes keeps this margin at
+# the top, in ps, against the partitions' 15 ps (flow/backend.tcl); the
+# routed stages repair what is left with their own margins.
+set hold_margin 12
 # A gate's registers may come this far after their clock's mean, in ps, at SS
 # on the trial global route (top_cts.tcl, gated branches).
 set gate_tolerance 8.0
 # setup slack in ps that a gate's enable keeps when the gate moves earlier
 set gate_enable_margin 30.0
-# The smaller drivers break the design slew at the clock pins: BUFx4f gave
-# lane 2 137.0 ps against 105 and the combine 42.3 ps against 35 in flat
-# timing (run 017g).
+# A lane's rib repeater stands this share of the way from the spine to the
+# lane's clock pin. Nearer the pin its edge is sharper and the pin later:
+# at 0.5 lane 2's pin read 34 ps of slew at SS and came 3 ps later than at
+# 0.4 with 43 ps, on the trial global route (run 019).
+set rib_reach 0.45
+set rib_repeater BUFx12f_ASAP7_75t_SL
+# A rib driver keeps the slew at its partition's clock pin within this share
+# of the design slew at each corner, on the trial global route. Flat timing
+# read the lanes' pins 12 to 24% slower than that route's estimate in run 018.
+set rib_slew_share 0.8
+# Sizes that a rib driver may take. The combine's driver alone reaches its
+# pin; the smaller ones break its design slew (BUFx4f gave 42.3 ps against
+# 35 ps in flat timing, run 017g).
 set rib_drivers {}
 foreach size {BUFx8_ASAP7_75t BUFx10_ASAP7_75t BUFx12_ASAP7_75t BUFx12f_ASAP7_75t BUFx16f_ASAP7_75t BUFx24_ASAP7_75t} {
   foreach vt {SL L R} {

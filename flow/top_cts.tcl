@@ -114,13 +114,20 @@ proc drive_net {inst name} {
   return $net
 }
 
-# Ribs sit half a channel above the lanes' clock pins, in lane order from
-# the south, and the combine's driver as far above its own pin.
+# Ribs: each lane's driver stands on the spine half a channel above the
+# lane's clock pin, and a repeater stands in that channel part of the way to
+# the pin, which lies on the lane's north edge halfway across. The combine's
+# driver stands as far above its own pin, which faces the spine. The rib runs
+# 156 um along a channel on M6, some 2.5 kohm: driven from the spine alone,
+# its end brought the lane's pin a slow edge that varied with the channel's
+# other wires (in run 018, 83.6 to 104.8 ps at TT from lane to lane). A driver
+# moved along the channel instead put that wire on the spine's half nets,
+# whose ends then came 30 to 50 ps later at SS on the trial global route.
 set lanes {}
 foreach inst $partitions {
   lassign [[$inst findITerm $partition_clock_pin] getAvgXY] found x y
   if {[[$inst getMaster] getName] eq "fre_lane"} {
-    lappend lanes [list $inst [microns $y]]
+    lappend lanes [list $inst [microns $y] [microns $x]]
   } else {
     set combine $inst
     set combine_pin [list [microns $x] [microns $y]]
@@ -155,7 +162,10 @@ foreach lane $lanes y $rib_y half [list 0 0 1 1] {
   set inst [lindex $lane 0]
   set driver [place_buffer clock_rib_[$inst getName] $spine_buffer $clock_x $y]
   [$driver findITerm A] connect [lindex $halves $half]
-  [$inst findITerm $partition_clock_pin] connect [drive_net $driver clknet_rib_[$inst getName]]
+  set x [expr {$clock_x + $rib_reach * ([lindex $lane 2] - $clock_x)}]
+  set repeater [place_buffer clock_rib_[$inst getName]_repeater $rib_repeater $x $y]
+  [$repeater findITerm A] connect [drive_net $driver clknet_rib_[$inst getName]]
+  [$inst findITerm $partition_clock_pin] connect [drive_net $repeater clknet_rib_[$inst getName]_pin]
   dict set drivers $inst $driver
 }
 set driver [place_buffer clock_rib_[$combine getName] $spine_buffer $clock_x [expr {[lindex $combine_pin 1] + $rib_rise}]]
@@ -217,18 +227,51 @@ foreach inst $partitions {
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "register tree: mean %.1f ps at SS, the partitions ask for %.1f ps" $top_mean $needed]
 
-# The pads stop where the top's registers come nearest a little ahead of
-# the partitions' (root_lead), since the top's latest gated branches, the
-# register file's, run some 55 ps after its mean against some 30 ps in a
-# lane, and with the top level with the lanes they took the shift mode's
-# insertion delay to 602.8 ps at SS (run 017g).
+# The pads bring the top's registers to root_lead ahead of the partitions':
+# whole pads while a whole step stays short of that aim, then a last pad of
+# the size that lands nearest it, if any lands nearer than none. A lead too
+# small and the top's latest gated branches, the register file's, which run
+# some 55 ps after its mean against some 30 ps in a lane, took the shift
+# mode's insertion delay to 602.8 ps at SS (run 017g, the top level with the
+# lanes); a lead too large took more hold buffers on the paths between the
+# top and the partitions (run 019's trial layouts). One whole pad is some
+# 15.5 ps, and whole pads alone had left the aim up to half a pad off.
 set root_pads 0
+set aim [expr {$needed - $root_lead}]
 lassign [$tree_root getLocation] x y
-while {$top_mean + $root_pad_step / 2 < $needed - $root_lead && $root_pads < 12} {
+while {$top_mean + $root_pad_step <= $aim && $root_pads < 12} {
   pad_in_front "[$tree_root getName]/A" clock_pad_$root_pads [list [microns $x] [microns $y]]
   incr root_pads
   set top_mean [mean_clock_arrival clk_core slow]
   puts [format "clock pad %d: mean register arrival %.1f ps at SS" $root_pads $top_mean]
+}
+global_route -start_incremental
+set last [insert_buffer -buffer_cell $clock_pad_buffer -load_pins [get_pins "[$tree_root getName]/A"] \
+  -location [list [microns $x] [microns $y]] -buffer_name clock_pad_$root_pads -net_name clock_pad_$root_pads]
+global_route -end_incremental
+estimate_parasitics -global_routing
+set last [get_full_name $last]
+set best ""
+foreach master $root_last_pads {
+  replace_cell $last $master
+  set mean [mean_clock_arrival clk_core slow]
+  if {$best eq "" || abs($mean - $aim) < abs($best_mean - $aim)} {
+    set best $master
+    set best_mean $mean
+  }
+}
+if {abs($best_mean - $aim) < abs($top_mean - $aim)} {
+  replace_cell $last $best
+  incr root_pads
+  set top_mean [mean_clock_arrival clk_core slow]
+  puts [format "clock pad %d, %s: mean register arrival %.1f ps at SS for %.1f ps" $root_pads $best $top_mean $aim]
+} else {
+  global_route -start_incremental
+  remove_buffers $last
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set top_mean [mean_clock_arrival clk_core slow]
+  puts [format "no last pad: mean register arrival %.1f ps at SS for %.1f ps" $top_mean $aim]
 }
 
 # control clock
@@ -418,21 +461,64 @@ puts "gated branches: [balance_gates] gates moved"
 set top_mean [mean_clock_arrival clk_core slow]
 puts [format "core registers at %.1f ps at SS after the gates moved" $top_mean]
 
+# The design slew of a partition's clock port at a corner, in ps: the views'
+# clock-port latency is taken at it, and flat timing holds each copy's clock
+# pin to it (CLOCK_PORT_SLEWS, LEVEL:CORNER=PS).
+proc design_slew {level corner} {
+  foreach item $::env(CLOCK_PORT_SLEWS) {
+    if {[regexp {^([^:]+):([^=]+)=([0-9.]+)$} $item -> name at value] && $name eq $level && $at eq $corner} {
+      return $value
+    }
+  }
+  error "no design slew of $level at $corner in CLOCK_PORT_SLEWS '$::env(CLOCK_PORT_SLEWS)'"
+}
+
+# late rising slew at a pin in one scene, in ps ('PIN ^ EARLY:LATE v ...')
+proc pin_slew {pin corner} {
+  with_output_to_variable text {report_slews -scene $corner [get_pins $pin]}
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising slew at $pin in scene $corner: '$text'"
+  }
+  return $late
+}
+
+# A rib driver is chosen for the slew at the partition's clock pin as well as
+# for its arrival there: of the sizes whose slew at both corners stays within
+# a share of the design slew, the one whose arrival comes nearest the target.
 proc trim_driver {inst driver} {
   set target [spine_target $inst $::top_mean]
+  set level [[$inst getMaster] getName]
+  set pin "[$inst getName]/$::partition_clock_pin"
   lassign [$driver getLocation] x y
   set pads 0
   while {1} {
     set best ""
     set latest 0.0
+    set refused {}
     foreach master $::rib_drivers {
       replace_cell [$driver getName] $master
+      set slews [lmap corner {slow fast} {pin_slew $pin $corner}]
+      set within 1
+      foreach corner {slow fast} slew $slews {
+        if {$slew > $::rib_slew_share * [design_slew $level $corner]} {
+          set within 0
+        }
+      }
+      if {!$within} {
+        lappend refused [format "%s %.1f/%.1f ps" $master {*}$slews]
+        continue
+      }
       set arrival [partition_arrival $inst slow]
       set latest [expr {max($latest, $arrival)}]
       if {$best eq "" || abs($arrival - $target) < abs($best_arrival - $target)} {
         set best $master
         set best_arrival $arrival
+        set best_slews $slews
       }
+    }
+    if {$best eq ""} {
+      error [format "no rib driver keeps the slew at %s within %.0f%% of the design slew (%s ps at SS, %s at FF): %s" \
+        $pin [expr {100 * $::rib_slew_share}] [design_slew $level slow] [design_slew $level fast] [join $refused ", "]]
     }
     replace_cell [$driver getName] $best
     if {$latest >= $target - $::spine_tolerance || $pads >= 8} {
@@ -441,15 +527,16 @@ proc trim_driver {inst driver} {
     pad_in_front "[$driver getName]/A" "[$driver getName]_pad$pads" [list [microns $x] [microns $y]]
     incr pads
   }
-  return [list $pads $best $best_arrival $target]
+  return [list $pads $best $best_arrival $target {*}$best_slews]
 }
 
 # A driver's size moves its neighbours on the same spine net a little, so
 # the drivers are trimmed twice.
 foreach pass {1 2} {
   dict for {inst driver} $drivers {
-    lassign [trim_driver $inst $driver] pads master arrival target
-    puts [format "pass %d, %s: %d pads, %s, clock pin at %.1f ps for %.1f ps" $pass [$inst getName] $pads $master $arrival $target]
+    lassign [trim_driver $inst $driver] pads master arrival target slow_slew fast_slew
+    puts [format "pass %d, %s: %d pads, %s, clock pin at %.1f ps for %.1f ps, slew %.1f ps at SS and %.1f ps at FF" \
+      $pass [$inst getName] $pads $master $arrival $target $slow_slew $fast_slew]
   }
 }
 

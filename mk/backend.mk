@@ -39,10 +39,15 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
 # Design slew at each partition's clock port, in ps, by corner. The
 # clock-port latency is measured at it, and flat timing holds every copy's
 # clock pin to it. Flat timing reads the slew at the copy's first clock cell,
-# past the port's own wire (2 ps more for the lane at SS), so each value is
-# the next 5 ps step at least 2 ps above the worst copy there. The lane's
-# values follow the top's later layouts: lane 2 read 106.1 ps at SS in run
-# 017i and 95.4 ps at TT and FF in run 017j.
+# past the port's own wire (2 ps more for the lane at SS). The lane's values
+# were set while each lane's rib drove its pin from the spine (lane 2 read
+# 106.1 ps at SS in run 017i). A repeater in each lane's channel now brings
+# the pins 34 to 46 ps (run 019), and the top's tree keeps them within 80% of
+# these values (flow/top_cts.tcl, ribs). The values stay: the latency at them
+# is some 7 ps later at SS than at the pins' real edge, which the top's lead
+# counts with (flow/fre_top.tcl, root_lead), while values at the real edge
+# moved the top's budget views and placement, and its hold buffers missed
+# their target in three trial layouts of run 019 (10.26 to 11.06%).
 CLOCK_PORT_SLEW_fre_lane_slow := 110
 CLOCK_PORT_SLEW_fre_lane_typical := 100
 CLOCK_PORT_SLEW_fre_lane_fast := 100

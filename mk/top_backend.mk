@@ -44,6 +44,9 @@ $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast =
 TOP_PORT_LATENCY = $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(BUILD)/$(level)/reports/clock_port_latency_$(corner).txt))
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private export CLOCK_PORT_LATENCY = $(TOP_PORT_LATENCY)
 
+# The ribs keep each partition's clock pin under its design slew (mk/backend.mk).
+$(TOP_DIR)/4_cts.odb: private export CLOCK_PORT_SLEWS = $(foreach corner,slow fast,$(foreach level,$(PARTITIONS),$(level):$(corner)=$(CLOCK_PORT_SLEW_$(level)_$(corner))))
+
 # Placement of the top: the set gates are fixed beside the input ports that
 # open them (flow/port_gates.tcl) before the shared global placement.
 TOP_LAYOUT_SETTINGS = flow/common.tcl flow/fre_top.tcl $(call level_sdc,fre_top) $(BLOCK_LEFS_fre_top) $(BLOCK_LIBS_fre_top)
