@@ -47,7 +47,7 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
 # is some 7 ps later at SS than at the pins' real edge, which the top's lead
 # counts with (flow/fre_top.tcl, root_lead), while values at the real edge
 # moved the top's budget views and placement, and its hold buffers missed
-# their target in three trial layouts of run 019 (10.26 to 11.06%).
+# their target in four trial layouts of run 019 (10.26 to 11.06%).
 CLOCK_PORT_SLEW_fre_lane_slow := 110
 CLOCK_PORT_SLEW_fre_lane_typical := 100
 CLOCK_PORT_SLEW_fre_lane_fast := 100
