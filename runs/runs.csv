@@ -51,3 +51,5 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-25,fre_top,ce4521a,route,19.5,0.0,12.5,,0,3351.5,21413,control loads' functional hold check one cycle back: 4678 hold buffers 9.30%; shift mode hold -17.3 ps at FF (run 018 trial)
 2026-12-25,fre_top,04a98fd,route,19.5,0.0,12.5,152,0,3362.8,21592,shift-mode hold stage at 10 ps margin: 4857 hold buffers 9.60%; shift hold +10.1 ps at FF (run 018)
 2026-12-25,fre_top,04a98fd,signoff,25.5,0.0,5.3,152,0,3362.8,21592,one make signoff from an empty build/: SIGNOFF PASS lane 28 combine 28 top 29; targets met; flat timing fails at TT/FF on lane 2 clock-port slew only; aims 18 of 25 (run 018)
+2026-12-26,fre_top,21b2f7a,route,45.6,0.0,13.3,192,0,3325.7,21393,rib repeaters and slew-bounded rib drivers; design slews unchanged; root_lead 23; hold margin 12: 4669 hold buffers 9.40% (run 019)
+2026-12-26,fre_top,21b2f7a,signoff,46.2,0.0,5.0,192,0,3325.7,21393,one make signoff from an empty build/ exited 0: SIGNOFF PASS lane 28 combine 28 top 29; targets met; flat timing PASS every corner and mode; aims 17 of 25 (run 019)

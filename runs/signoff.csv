@@ -32,17 +32,17 @@ fre_lane,wire_length_um,293860
 fre_top,bench_steady_from_ns,42752
 fre_top,bench_steady_to_ns,86437
 fre_top,bench_tile_cycles,16384
-fre_top,cell_area_um2,3362.83
+fre_top,cell_area_um2,3325.7
 fre_top,core_area_um2,235607
 fre_top,die_area_um2,235607
 fre_top,excepted_endpoints,662
 fre_top,exceptions,8
-fre_top,hold_slack_ns,0.005304
+fre_top,hold_slack_ns,0.004975
 fre_top,max_delays_ns,0.8889
 fre_top,multicycles,1
 fre_top,period_ns,0.8889
-fre_top,power_mw,287.856
-fre_top,setup_slack_ns,0.025511
+fre_top,power_mw,287.884
+fre_top,setup_slack_ns,0.046211
 fre_top,synth_cells,11014
 fre_top,timed_endpoints,30181
-fre_top,wire_length_um,451744
+fre_top,wire_length_um,453313
