@@ -80,8 +80,10 @@ runs down that channel on M7 and splits in two steps, first at the middle of
 the lane stack and then at the middle of each half, so that each of the four
 ribs starts after the same 418 um of spine. The ribs run west on M6, along the
 three channels between lanes and along the north strip, for 156 um each to the
-lanes' clock ports at the middle of their north edges. The four lanes
-therefore see the same spine and the same rib. The combine's clock port is at
+lanes' clock ports at the middle of their north edges. A repeater stands in
+each channel 0.45 of the way from the spine, so each lane's pin is driven
+over some 86 um of wire, not the whole rib. The four lanes therefore see the
+same spine and the same rib. The combine's clock port is at
 the middle of its north edge and gets a short branch of the spine, which the
 top pads to the lanes' port latency.
 
@@ -381,37 +383,58 @@ Top tree
 
 The ``clk`` pin feeds two trees. The spine runs from a root buffer under
 the pin down the lanes-combine channel and splits at the middle of the lane
-stack, and once more in each half, into the four ribs. The combine's branch
-leaves the middle of the spine through four pads. The rib drivers are sized
-and padded so that each partition's registers come level with the top's own.
+stack, and once more in each half, into the four ribs. Each lane's rib
+starts at a driver on the spine and passes a repeater in the lane's channel.
+The combine's branch leaves the middle of the spine through two pads. Each
+rib driver takes, of the sizes that keep its partition's clock pin within
+80% of the design slew at SS and FF on the trial global route, the one that
+brings the pin nearest its target; the stage stops if no size does. A rib
+driven from the spine alone, as up to release 1.4, brought the lanes' pins
+83.6 to 104.8 ps at TT in run 018, varying with the other wires in each
+channel: the rib's 156 um of M6 is some 2.5 kohm.
 
-.. list-table:: Spine and ribs at SS, layouts of commit eaaabd1 (run 011)
+.. list-table:: Spine and ribs, release 1.5 (run 019, commit 21b2f7a), routed parasitics
    :header-rows: 1
 
    * - Cell
      - Master
-     - Stage
-     - Output at
+     - Output at SS
+     - Output at FF
    * - ``clock_spine_root``
-     - ``BUFx16f_SL``
-     - 1
-     - 31.7 ps
+     - ``BUFx12f_SL``
+     - 30.2 ps
+     - 16.6 ps
    * - ``clock_spine_middle``
-     - ``BUFx16f_SL``
-     - 2
-     - 109.9 ps
+     - ``BUFx12f_SL``
+     - 103.0 ps
+     - 73.4 ps
    * - ``clock_spine_south``, ``_north``
-     - ``BUFx16f_SL``
-     - 3
-     - 169.2 ps, 164.9 ps
+     - ``BUFx12f_SL``
+     - 154.2 ps, 154.2 ps
+     - 111.9 ps, 112.3 ps
    * - ``clock_rib_u_lane0`` to ``_u_lane3``
-     - ``BUFx24_R``, ``BUFx12f_R``, ``BUFx10_L``, ``BUFx8_L``
-     - 4
-     - 220.6, 213.0, 206.5, 209.4 ps
+     - ``BUFx12f_SL``
+     - 182.4 to 183.2 ps
+     - 131.8 to 132.5 ps
+   * - ``clock_rib_u_lane0_repeater`` to ``_u_lane3_repeater``
+     - ``BUFx12f_SL``
+     - 206.9 to 211.5 ps
+     - 148.8 to 152.8 ps
+   * - ``u_lane0/clk`` to ``u_lane3/clk``
+     - (pins)
+     - 216.3 to 223.2 ps, slew 35.5 to 43.4 ps
+     - 158.4 to 164.4 ps, slew 31.6 to 39.0 ps
    * - ``clock_rib_u_combine``
-     - four ``BUFx12f_L`` pads, then ``BUFx16f_R``
-     - 3 to 7
-     - 227.2 ps
+     - two ``BUFx12f_L`` pads, then ``BUFx12_R``
+     - 193.2 ps
+     - 129.9 ps
+   * - ``u_combine/clk``
+     - (pin)
+     - 197.3 ps, slew 26.2 ps
+     - 133.9 ps, slew 17.3 ps
+
+The top's register tree stands behind three ``BUFx12f_L`` pads at its root
+in release 1.5. The paragraphs below describe the layouts of run 011.
 
 The top's own registers are on the tree builder's tree, whose root stands
 behind nine ``BUFx12f_L`` pads (168 ps at SS). Its 4,479 core registers hang
@@ -786,10 +809,12 @@ accumulator's are in the south-west ninth.
 What limits the top
 ~~~~~~~~~~~~~~~~~~~
 
-In the layouts of run 018 the top's own hold buffers are 4,857 cells of
-322.9 um2, 9.60% of its own cell area, under the 10% target, which is judged
-on the top's own standard cells as on every level's (the whole design reads
-5.3%). Two rules of the top's constraints and layout set that figure.
+In the layouts of release 1.5 (run 019) the top's own hold buffers are
+4,669 cells of 312.6 um2, 9.40% of its own cell area, under the 10% target,
+which is judged on the top's own standard cells as on every level's (the
+whole design reads 5.27%). Hold repair after the tree and on the global
+routes keeps 12 ps of margin at the top (15 ps in the partitions). Two rules
+of the top's constraints and layout set that figure.
 
 The control registers load the tile parameters' shadows and the weight
 commit's data and address only through gates whose enables carry
@@ -802,8 +827,8 @@ buffers on them. ``fre_clock_reset`` asserts the ground of the rule, that
 testbench watches it at the ports in every run. In the shift mode the
 control registers take the port clock through the clock mux's test input,
 and a capture cycle may clock these loads at the launch edge, so the layout
-repairs that mode's hold on the routed top in a stage of its own (179
-buffers in run 018).
+repairs that mode's hold on the routed top in a stage of its own (140
+buffers in run 019).
 
 What remains is limited by the clock tree that the top's registers share.
 The top's registers hang on a tree of some 480 ps at SS (330 ps at FF),
@@ -811,7 +836,7 @@ behind the gates of the core clock and the control clock. A hold check
 between registers on different gated branches pays the 5% derate on both
 parts of the clock paths that are not shared, which begin at or above the
 gates, on top of the spread of the branches themselves. The tile
-parameters' set copies (1,042 buffers) and the sequencer's shift stations
+parameters' set copies (1,042 buffers in run 018) and the sequencer's shift stations
 (1,006) take the shadows' and the copies' values across such branches by
 design. The partitions' registers sit under trees of about 275 ps at SS
 with fewer gates, and they need 4.1% and 4.5%.

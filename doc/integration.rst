@@ -159,10 +159,10 @@ the ``clk_core`` reference, their data leaves 20 ps late and has 336 ps, not
 may change 20 ps before the reference, and their path must add those 20 ps
 of delay to meet the engine's minimum input delay of 0.
 
-The table below gives the figures of release 1.4, from flat timing of the
-layouts of run 018 (commit 04a98fd) and from the partitions' routed views of
-the same layouts. The I/O reference lies within 2.5 ps of release 1.3's at
-every corner and clock (release 1.3: 481.5 / 381.0 / 328.3 ps on
+The table below gives the figures of release 1.5, from flat timing of the
+layouts of run 019 (commit 21b2f7a) and from the partitions' routed views of
+the same layouts. The I/O reference lies within 0.7 ps of release 1.4's at
+every corner and clock (release 1.4: 482.2 / 382.6 / 330.7 ps on
 ``clk_core`` at SS / TT / FF), so the interface's timing is unchanged. The
 arrival of a neighbour's clock is set against the I/O reference. The mean
 over the top's port registers is given for comparison only, and the
@@ -177,21 +177,21 @@ mean.
      - TT
      - FF
    * - I/O reference, ``clk_core`` (func)
-     - 482.2 ps
-     - 382.6 ps
-     - 330.7 ps
-   * - I/O reference, ``clk_ctrl`` (func)
-     - 476.8 ps
-     - 364.3 ps
-     - 303.4 ps
-   * - I/O reference, ``clk_shift`` (shift)
-     - 483.5 ps
-     - 382.7 ps
+     - 481.8 ps
+     - 382.0 ps
      - 330.0 ps
-   * - mean ``clk_core`` arrival at the top's 269 port registers
-     - 474.6 ps
-     - 376.6 ps
-     - 325.7 ps
+   * - I/O reference, ``clk_ctrl`` (func)
+     - 476.9 ps
+     - 364.0 ps
+     - 303.0 ps
+   * - I/O reference, ``clk_shift`` (shift)
+     - 483.1 ps
+     - 382.1 ps
+     - 329.3 ps
+   * - mean ``clk_core`` arrival at the top's 271 port registers
+     - 476.7 ps
+     - 378.0 ps
+     - 326.8 ps
    * - ``fre_lane`` clock-port latency, mean over its registers, at the
        design slew
      - 279.0 ps
@@ -208,16 +208,18 @@ Partition clock ports
 
 Each partition's timing views carry its clock-port latency, the mean clock
 arrival at its registers counted from its ``clk`` port. That latency depends
-on the edge that the top brings the port, and the top's ribs bring the
-lanes a slow one (some 90 ps at SS). The latency is therefore taken at a
-design slew on the clock port, one per partition and corner, and flat timing
-fails if the top delivers a slower edge at any copy. The views' clock arcs
+on the edge that the top brings the port. The latency is therefore taken at
+a design slew on the clock port, one per partition and corner, and flat
+timing fails if the top delivers a slower edge at any copy. The top's tree
+keeps each pin within 80% of it on its trial global route: a repeater in
+each lane's channel drives the lane's pin, and each rib driver's size is
+chosen among those that do. The views' clock arcs
 are tables over the clock pin's transition, so the top's timer and sign-off
 read them at the real slew in any case. Release 1.3 took the latency with an
 ideal edge (260.8 ps for the lane at SS), and the top's clock reports then put
 the lanes' registers 16 to 17 ps earlier than flat timing did.
 
-.. list-table:: Design clock-port slew and clock-port latency (mean over the registers), routed partitions of releases 1.3 and 1.4
+.. list-table:: Design clock-port slew and clock-port latency (mean over the registers), routed partitions of releases 1.3 to 1.5
    :header-rows: 1
 
    * - Partition
@@ -237,14 +239,19 @@ the lanes' registers 16 to 17 ps earlier than flat timing did.
      - 267.8 / 207.2 / 175.0 ps
 
 Each design slew was set as the next 5 ps step at least 2 ps above the worst
-copy's slew in flat timing of run 017's layouts (lane 2 at 106.1 ps at SS and
-95.4 ps at TT and FF; the combine 28.1 ps). In release 1.4's top layout (run
-018) lane 2 reads 108.2 ps at SS, 104.8 ps at TT and 104.2 ps at FF, over
-the lane's design slew at TT and FF, and flat timing fails there (listed in
-the release notes as open). The other lanes read 91.6 ps or less at SS and
-the combine 22.2 ps. Flat timing reads the slew at the copy's first clock
-cell, about 2 ps past the port's own wire. The values are
-``CLOCK_PORT_SLEW_<level>_<corner>`` in ``mk/backend.mk``.
+copy's slew in flat timing of run 017's layouts, when each lane's rib drove
+its pin from the spine (lane 2 at 106.1 ps at SS; the combine 28.1 ps). In
+release 1.5's layout (run 019) the lanes' pins read 34.0 to 45.4 ps in flat
+timing, the most at SS (lane 2), and the combine's 26.8 ps at SS and 20.9 ps
+at TT, against 35 and 25 ps. The lane's values stay at 110 / 100 / 100 ps:
+at its pins' real edge the lane's registers come 7 to 9 ps before the
+latency above at SS (the lane's mean register arrival is 268.7 ps at 30 ps
+and 273.5 ps at 60 ps, ``make clock-port-slew``), and the top's balance
+allows for that (flow/fre_top.tcl, ``root_lead``). Values taken at the real
+edge moved the top's budget views and placement, and its hold buffers missed
+their target in four trial layouts (run 019). Flat timing reads the slew
+at the copy's first clock cell, about 2 ps past the port's own wire. The
+values are ``CLOCK_PORT_SLEW_<level>_<corner>`` in ``mk/backend.mk``.
 
 Resets
 ------

@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 hands over the layouts of run 019 (runs/019_clock_ribs.rst),
+built at commit 21b2f7a by one ``make signoff`` in a fresh clone with an
+empty ``build/``, which exited 0. The commits after it add console outputs,
+run records, documents and pictures; they change no layout. Every level is
+signed off: the sign-off command passes at every level and the project's
+own scripts pass, flat timing included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run (``--record``)
+     - Release run
+   * - fre_lane
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - fre_combine
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - fre_top
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's clock ribs: a repeater in each lane's channel drives the lane's
+  clock pin, and each rib driver's size is chosen among those that keep its
+  partition's clock pin within 80% of the design slew at SS and FF on the
+  trial global route; the layout stage stops if none does. The lanes' pins
+  read 34.0 to 45.4 ps in flat timing, against 83.2 to 108.2 ps before; flat
+  timing passes at every corner and mode (it failed at TT and FF on lane 2's
+  pin in release 1.4).
+- The spine's buffers are ``BUFx12f_SL``; the top's register tree is padded
+  to 23 ps ahead of the partitions' latency at their design slew, with a
+  last pad sized to land nearest that aim; hold repair before routing keeps
+  12 ps of margin at the top.
+- Figures that moved: the top's routed setup +46.2 ps at SS (+25.5 ps), its
+  own hold buffers 4,669, 9.40% (9.60%), sign-off hold at FF +8.9 ps func
+  (+10.2) and +5.0 ps shift (+5.3), flat insertion in the shift mode
+  588.2 ps (593.4), flat skew across the hierarchy 77.8 / 75.5 ps at SS /
+  FF (81.4 / 84.8) and 91.1 ps in the shift mode at SS (95.0).
+- The I/O reference moved by at most 0.7 ps from release 1.4's at every
+  corner and clock; the interface's timing is unchanged. The partitions'
+  layouts, views and design clock-port slews are release 1.4's.
+- No RTL changed.
+
+Open items
+~~~~~~~~~~
+
+- The shift mode's sign-off hold at the top is +5.0 ps at FF (4.975 ps), on
+  the control loads that the shift-mode stage repairs with a 10 ps margin;
+  ``make aims`` lists it as missed against its aim of 5 ps.
+- The lanes' design slew (110 / 100 / 100 ps) now lies well above the edge
+  that their pins see, so their views' clock-port latency is 7 to 9 ps later
+  at SS than the registers' real arrival; the top's balance allows for it.
+  Design slews at the real edge were tried and moved the top's hold buffers
+  over their target (integration notes, Partition clock ports).
+- Mutant survivors in the partitions by their own bench (lane 2, combine 1)
+  are as in release 1.3; the partitions' RTL did not change.
+
+Release 1.4 is rebuilt from its own commit: check out 04a98fd and run
+``make signoff`` with an empty ``build/``.
+
 Release 1.4
 -----------
 
