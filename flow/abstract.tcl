@@ -12,6 +12,9 @@ write_abstract_lef -bloat_occupied_layers $::env(OUTPUT)
 # blockage is cut back to the outline, and on a layer with pins the strip
 # along an edge leaves a window two tracks wider than each pin on either
 # side, as the blockage counts as wide metal, 72 nm apart from wires on M5.
+# The metal and cuts that the layout draws past the outline (the power grid's
+# via stacks and the rails on the north and south edges) are added as
+# blockages of their own from the level's GDS (scripts/abstract_overhang.py).
 set die [[block] getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]

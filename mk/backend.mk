@@ -36,6 +36,12 @@ merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --top $(2) --tech $(KLAYO
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/merge_gds.py FORCE
 	$(call run_stage,$(call merge_gds,$<,$*),6_gds)
 
+# An abstract from flow/abstract.tcl, blocked up to the outline, with the
+# metal and cuts that the level's GDS draws past the outline added as
+# blockages: ABSTRACT GDS
+abstract_overhang = $(PYTHON_EXE) scripts/abstract_overhang.py --lef $(1) --gds $(2) --tech $(KLAYOUT_TECH) \
+  --tech-lef $(TECH_LEF) --output $@
+
 # Design slew at each partition's clock port, in ps, by corner. The
 # clock-port latency is measured at it, and flat timing holds every copy's
 # clock pin to it. Flat timing reads the slew at the copy's first clock cell,
@@ -64,8 +70,12 @@ $(BUILD)/$(1)/views/routed/$(1)_$(2).lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1
 endef
 
 define routed_views_rule
-$(BUILD)/$(1)/views/routed/$(1).lef: $(BUILD)/$(1)/6_final.odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
+$(BUILD)/$(1)/views/routed/$(1).outline.lef: $(BUILD)/$(1)/6_final.odb flow/abstract.tcl flow/common.tcl flow/$(1).tcl FORCE
 	$$(call run_stage,$$(call layout,$(1),flow/abstract.tcl,$$<),routed_abstract)
+
+$(BUILD)/$(1)/views/routed/$(1).lef: $(BUILD)/$(1)/views/routed/$(1).outline.lef $(BUILD)/$(1)/6_final.gds \
+  scripts/abstract_overhang.py FORCE
+	$$(call run_stage,$$(call abstract_overhang,$$<,$(BUILD)/$(1)/6_final.gds),routed_abstract_overhang)
 
 $(BUILD)/$(1)/reports/clock_port_latency.txt: $(BUILD)/$(1)/views/routed/$(1).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/routed/$(1)_$(corner).lib)

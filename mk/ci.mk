@@ -7,7 +7,7 @@ CI_SIGNOFF_GROUPS ?= lock,design,bench,mutants,coverage
 CI_STEPS := \
   lane-quick combine-quick top-quick \
   lane-place lane-equivalence lane-early lane-floorplan \
-  combine-synth combine-early top-synth top-early
+  combine-synth combine-early top-synth top-early layout-scripts
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -64,6 +64,11 @@ ci-top-synth:
 
 ci-top-early: ci-top-synth
 	$(call ci_step,top-early,$(SIGNOFF) run signoff/fre_top.toml --early $(BUILD)/fre_top/1_synth.v --out $(CI_DIR)/signoff/fre_top-early)
+
+# the metal-gap check and the abstracts' blockages past the outline, on
+# small layouts drawn by the test
+ci-layout-scripts:
+	$(call ci_step,layout-scripts,$(MAKE) --no-print-directory layout-scripts-test)
 
 # floorplan and scan targets of the placed lane
 ci-lane-floorplan: ci-lane-place

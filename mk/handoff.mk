@@ -33,8 +33,12 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_gds_rule,$(level))))
 
 # abstracts: the partitions' routed ones, which the top was built with, and
 # the top's own from the same script
-$(BUILD)/fre_top/handoff/fre_top.lef: $(BUILD)/fre_top/6_final.odb flow/abstract.tcl flow/common.tcl flow/fre_top.tcl FORCE
+$(BUILD)/fre_top/handoff/fre_top.outline.lef: $(BUILD)/fre_top/6_final.odb flow/abstract.tcl flow/common.tcl flow/fre_top.tcl FORCE
 	$(call run_stage,$(call layout,fre_top,flow/abstract.tcl,$<),handoff_abstract)
+
+$(BUILD)/fre_top/handoff/fre_top.lef: $(BUILD)/fre_top/handoff/fre_top.outline.lef $(BUILD)/fre_top/6_final.gds \
+  scripts/abstract_overhang.py FORCE
+	$(call run_stage,$(call abstract_overhang,$<,$(BUILD)/fre_top/6_final.gds),handoff_abstract_overhang)
 
 handoff_lef_source = $(if $(filter fre_top,$(1)),$(BUILD)/fre_top/handoff/fre_top.lef,$(BUILD)/$(1)/views/routed/$(1).lef)
 

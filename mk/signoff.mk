@@ -28,7 +28,7 @@ signoff-partitions:
 # Every run and script goes ahead after a failure, so that one call names
 # every miss; the target fails if any of them failed.
 SIGNOFF_STEPS := signoff-partitions signoff-fre_top \
-  targets-lane targets-combine targets-top xprop scan-sim flat-timing top-clock clock-reports aims
+  targets-lane targets-combine targets-top xprop scan-sim flat-timing top-clock clock-reports gaps aims
 
 signoff-runs:
 	@status=0; for step in $(SIGNOFF_STEPS); do \

@@ -1,0 +1,129 @@
+"""Cases for the project's layout scripts, on small layouts drawn here.
+
+scripts/metal_gaps.drc must fail on a gap below the least spacing between two
+line ends (edges of 18 nm, the kind that the flow's deck passes over) and
+between two long edges, and pass the same layouts at the least spacing.
+scripts/abstract_overhang.py must add the metal past the outline to the
+abstract as blockages, and stop where such metal touches a signal pin.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+import tempfile
+
+import klayout.db as db
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(HERE)
+DBU = 0.00025
+
+
+def draw(path, boxes, top="T"):
+    """A GDS with one cell and boxes in nm: (layer, x0, y0, x1, y1)."""
+    layout = db.Layout()
+    layout.dbu = DBU
+    cell = layout.create_cell(top)
+    for layer, x0, y0, x1, y1 in boxes:
+        index = layout.layer(layer, 0)
+        cell.shapes(index).insert(db.DBox(x0 / 1000, y0 / 1000, x1 / 1000, y1 / 1000))
+    layout.write(path)
+
+
+def gaps(folder, name, boxes):
+    gds = os.path.join(folder, name + ".gds")
+    report = os.path.join(folder, name + ".txt")
+    draw(gds, boxes)
+    run = subprocess.run(["klayout", "-b", "-r", os.path.join(ROOT, "scripts", "metal_gaps.drc"),
+                          "-rd", f"in_gds={gds}", "-rd", f"report={report}", "-rd", "threads=1"],
+                         capture_output=True, text=True)
+    text = open(report).read() if os.path.exists(report) else ""
+    return run.returncode, text
+
+
+ABSTRACT = """VERSION 5.8 ;
+MACRO T
+  CLASS BLOCK ;
+  ORIGIN 0 0 ;
+  SIZE 2.000 BY 1.000 ;
+  PIN d
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+    PORT
+      LAYER M4 ;
+        RECT 1.900 0.480 2.000 0.504 ;
+    END
+  END d
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER M2 ;
+        RECT 0.000 -0.009 0.018 0.009 ;
+    END
+  END VSS
+  OBS
+    LAYER M3 ;
+     RECT  0.0000 0.0000 2.0000 1.0000 ;
+  END
+END T
+END LIBRARY
+"""
+
+
+def overhang(folder, name, boxes, arguments):
+    gds = os.path.join(folder, name + ".gds")
+    lef = os.path.join(folder, name + ".outline.lef")
+    output = os.path.join(folder, name + ".lef")
+    draw(gds, boxes)
+    with open(lef, "w") as file:
+        file.write(ABSTRACT)
+    run = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "abstract_overhang.py"),
+                          "--lef", lef, "--gds", gds, "--tech", arguments.tech, "--tech-lef", arguments.tech_lef,
+                          "--output", output], capture_output=True, text=True)
+    text = open(output).read() if os.path.exists(output) else ""
+    return run.returncode, run.stdout + run.stderr, text
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--tech", required=True, help="KLayout technology file of the kit")
+    parser.add_argument("--tech-lef", required=True, help="technology LEF of the kit")
+    arguments = parser.parse_args()
+    failures = []
+
+    def expect(condition, what):
+        print(("pass  " if condition else "FAIL  ") + what)
+        if not condition:
+            failures.append(what)
+
+    with tempfile.TemporaryDirectory() as folder:
+        # M3 line ends 14 nm apart, and M5 long edges 20 nm apart
+        status, text = gaps(folder, "gap_bad", [(30, 0, 0, 18, 90), (30, 0, 104, 18, 194),
+                                                (50, 0, 1000, 24, 2000), (50, 44, 1000, 68, 2000)])
+        expect(status != 0, "metal_gaps fails on M3 line ends 14 nm apart")
+        expect("M3: least spacing 18 nm, 1 gaps below it" in text, "metal_gaps counts the M3 gap")
+        expect("14.0 nm" in text, "metal_gaps measures the M3 gap as 14 nm")
+        expect("M5: least spacing 24 nm, 1 gaps below it" in text, "metal_gaps counts the M5 gap of 20 nm")
+        status, text = gaps(folder, "gap_good", [(30, 0, 0, 18, 90), (30, 0, 108, 18, 198),
+                                                 (50, 0, 1000, 24, 2000), (50, 48, 1000, 72, 2000)])
+        expect(status == 0, "metal_gaps passes line ends 18 nm apart and long edges 24 nm apart")
+        expect("metal gaps: none below the least spacing" in text, "metal_gaps reports no gap")
+
+        # a via stack's M3 pad 17 nm past the north edge, a rail 9 nm past the south one
+        status, log, text = overhang(folder, "overhang", [(30, 455, 983, 545, 1017), (20, 0, -9, 2000, 9)], arguments)
+        expect(status == 0, "abstract_overhang adds metal past the outline")
+        expect("RECT  0.4550 1.0000 0.5450 1.0170 ;" in text, "abstract_overhang blocks the M3 pad past the outline")
+        expect("LAYER M2 ;\n     RECT  0.0000 -0.0090 2.0000 0.0000 ;" in text,
+               "abstract_overhang blocks the M2 rail past the outline under a new layer")
+        # M4 past the east edge, touching the signal pin d
+        status, log, text = overhang(folder, "overhang_pin", [(40, 1950, 480, 2020, 504)], arguments)
+        expect(status != 0 and "touches pin shape" in log, "abstract_overhang stops at metal past the outline on a signal pin")
+
+    print(f"layout scripts: {len(failures)} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
