@@ -51,7 +51,7 @@ endef
 equivalence = ( cd $(BUILD_REAL) && eqcheck --config $(1)/equivalence/job.yaml )
 
 # tools that no registry serves, checked before CI runs anything
-REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad yosys verilator
+REQUIRED_TOOLS := signoff gatesyn laypnr poppy eqcheck openroad yosys verilator klayout
 
 .PHONY: tools-present
 tools-present:
