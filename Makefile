@@ -24,7 +24,12 @@ BLACKBOXES_fre_top := fre_lane fre_combine
 ABSTRACT_SOURCE ?= 3_place
 PARTITIONS := fre_lane fre_combine
 CORNERS := slow typical fast
-BLOCK_LEFS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
+# The top's layout stages read the partitions' routed abstracts blocked up
+# to the outline. The metal that a partition draws past its outline is
+# blocked at the top's last routing stage, which reroutes the nets that come
+# too close to it (flow/overhang_eco.tcl); a top laid out with that metal
+# blocked in every stage missed flat timing at SS (run 020).
+BLOCK_LEFS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).outline.lef)
 BLOCK_LIBS_fre_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/budget/$(level)_slow.lib)
 
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= $(CONSTRAINTS)/$(level).sdc))

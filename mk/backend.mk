@@ -75,7 +75,10 @@ $(BUILD)/$(1)/views/routed/$(1).outline.lef: $(BUILD)/$(1)/6_final.odb flow/abst
 
 $(BUILD)/$(1)/views/routed/$(1).lef: $(BUILD)/$(1)/views/routed/$(1).outline.lef $(BUILD)/$(1)/6_final.gds \
   scripts/abstract_overhang.py FORCE
-	$$(call run_stage,$$(call abstract_overhang,$$<,$(BUILD)/$(1)/6_final.gds),routed_abstract_overhang)
+	$$(call run_stage,$$(call abstract_overhang,$$<,$(BUILD)/$(1)/6_final.gds) \
+	  --pieces $(BUILD)/$(1)/views/routed/$(1).overhang.txt,routed_abstract_overhang)
+
+$(BUILD)/$(1)/views/routed/$(1).overhang.txt: $(BUILD)/$(1)/views/routed/$(1).lef ;
 
 $(BUILD)/$(1)/reports/clock_port_latency.txt: $(BUILD)/$(1)/views/routed/$(1).lef \
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/routed/$(1)_$(corner).lib)

@@ -32,10 +32,10 @@ endef
 $(foreach level,$(PARTITIONS),$(foreach corner,slow fast,$(eval $(call budget_view_rule,$(level),$(corner)))))
 
 TOP_BACKEND_SETTINGS = flow/backend.tcl flow/common.tcl flow/fre_top.tcl $(call level_sdc,fre_top) \
-  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(TOP_ROUTED_LEFS) \
+  tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(BLOCK_LEFS_fre_top) \
   $(call budget_views,slow) $(call budget_views,fast) $(call top_views,typical)
 
-TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 5_3_shift 5_4_limits 6_final
+TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 5_3_shift 5_4_limits 5_5_overhang 6_final
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call budget_views,slow)
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast = $(call corner_libs,FF) $(MACRO_LIBS) $(call budget_views,fast)
 
@@ -80,7 +80,13 @@ $(TOP_DIR)/5_3_shift.odb: $(TOP_DIR)/5_3_eco.odb flow/shift_eco.tcl $(TOP_BACKEN
 $(TOP_DIR)/5_4_limits.odb: $(TOP_DIR)/5_3_shift.odb flow/limits_eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/limits_eco.tcl,$<),5_4_limits)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_limits.odb flow/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
+# The partitions' metal past their outlines, blocked, and the nets that come
+# too close to it rerouted (flow/overhang_eco.tcl)
+OVERHANG_PIECES = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).overhang.txt)
+$(TOP_DIR)/5_5_overhang.odb: $(TOP_DIR)/5_4_limits.odb flow/overhang_eco.tcl $(OVERHANG_PIECES) $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,env OVERHANG_PIECES="$(OVERHANG_PIECES)" $(call layout_top_corners,flow/overhang_eco.tcl,$<),5_5_overhang)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_overhang.odb flow/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/finish.tcl,$<),6_final)
 
 # Clock arrivals and slack of the routed top in each mode, one corner a

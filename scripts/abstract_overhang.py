@@ -122,6 +122,7 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file, with the layer map")
     parser.add_argument("--tech-lef", required=True, help="technology LEF, for the routing and cut layers")
     parser.add_argument("--output", required=True)
+    parser.add_argument("--pieces", help="also list the pieces, a line each: MACRO LAYER X0 Y0 X1 Y1 (um)")
     arguments = parser.parse_args()
 
     lines = open(arguments.lef).read().split("\n")
@@ -208,6 +209,13 @@ def main():
 
     with open(arguments.output, "w") as file:
         file.write("\n".join(out))
+    if arguments.pieces:
+        with open(arguments.pieces, "w") as file:
+            file.write(f"# metal and cuts of {arguments.gds} past the outline of {macro}, "
+                       "written by scripts/abstract_overhang.py\n")
+            for layer in layers:
+                for b in pieces.get(layer, []):
+                    file.write(f"{macro} {layer} {b.left:.4f} {b.bottom:.4f} {b.right:.4f} {b.top:.4f}\n")
     for name in layers:
         if name in pieces:
             reach = max(max(-b.bottom, b.top - height, -b.left, b.right - width) for b in pieces[name])

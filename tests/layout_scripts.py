@@ -76,14 +76,16 @@ def overhang(folder, name, boxes, arguments):
     gds = os.path.join(folder, name + ".gds")
     lef = os.path.join(folder, name + ".outline.lef")
     output = os.path.join(folder, name + ".lef")
+    pieces = os.path.join(folder, name + ".overhang.txt")
     draw(gds, boxes)
     with open(lef, "w") as file:
         file.write(ABSTRACT)
     run = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", "abstract_overhang.py"),
                           "--lef", lef, "--gds", gds, "--tech", arguments.tech, "--tech-lef", arguments.tech_lef,
-                          "--output", output], capture_output=True, text=True)
+                          "--output", output, "--pieces", pieces], capture_output=True, text=True)
     text = open(output).read() if os.path.exists(output) else ""
-    return run.returncode, run.stdout + run.stderr, text
+    listed = open(pieces).read() if os.path.exists(pieces) else ""
+    return run.returncode, run.stdout + run.stderr, text, listed
 
 
 def main():
@@ -112,13 +114,16 @@ def main():
         expect("metal gaps: none below the least spacing" in text, "metal_gaps reports no gap")
 
         # a via stack's M3 pad 17 nm past the north edge, a rail 9 nm past the south one
-        status, log, text = overhang(folder, "overhang", [(30, 455, 983, 545, 1017), (20, 0, -9, 2000, 9)], arguments)
+        status, log, text, listed = overhang(folder, "overhang", [(30, 455, 983, 545, 1017), (20, 0, -9, 2000, 9)],
+                                             arguments)
         expect(status == 0, "abstract_overhang adds metal past the outline")
         expect("RECT  0.4550 1.0000 0.5450 1.0170 ;" in text, "abstract_overhang blocks the M3 pad past the outline")
         expect("LAYER M2 ;\n     RECT  0.0000 -0.0090 2.0000 0.0000 ;" in text,
                "abstract_overhang blocks the M2 rail past the outline under a new layer")
+        expect("T M3 0.4550 1.0000 0.5450 1.0170" in listed and "T M2 0.0000 -0.0090 2.0000 0.0000" in listed,
+               "abstract_overhang lists the pieces for the top's ECO stage")
         # M4 past the east edge, touching the signal pin d
-        status, log, text = overhang(folder, "overhang_pin", [(40, 1950, 480, 2020, 504)], arguments)
+        status, log, text, listed = overhang(folder, "overhang_pin", [(40, 1950, 480, 2020, 504)], arguments)
         expect(status != 0 and "touches pin shape" in log, "abstract_overhang stops at metal past the outline on a signal pin")
 
     print(f"layout scripts: {len(failures)} failed")
