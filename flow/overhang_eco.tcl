@@ -5,12 +5,13 @@
 # north and south edges, and their pads and cuts, with the rails on M1 and
 # M2, stand up to 23 nm past the outline (scripts/abstract_overhang.py lists
 # them, OVERHANG_PIECES). The stages before this one read the abstracts
-# blocked up to the outline. This stage blocks every listed piece at each
-# partition copy, rips up the wires of each top net that has a segment or via
+# blocked up to the outline. This stage adds every listed piece to its
+# partition's blockages in the database, as the partition's abstract with
+# the pieces has them (views/routed/LEVEL.lef), so that the router, like
+# sign-off, takes each piece with the blockage that it touches, as wide
+# metal. It rips up the wires of each top net that has a segment or via
 # within ECO_REACH of a piece on the same layer, routes those nets again and
-# checks the routes against the pieces. The blockages are taken out again
-# before the database is saved, so that the DEF and the GDS carry the
-# partitions' own metal alone.
+# checks the routes.
 
 source [file join [file dirname [info script]] backend.tcl]
 
@@ -47,10 +48,25 @@ foreach file $::env(OVERHANG_PIECES) {
   close $in
 }
 
-# blockages at each copy, and a grid of them by layer for the search below
+# the pieces join each partition's own blockages
+set blockages 0
+dict for {master boxes} $pieces {
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} {
+    error "overhang_eco: no master $master in the database"
+  }
+  foreach piece $boxes {
+    lassign $piece layer x0 y0 x1 y1
+    if {[odb::dbBox_create $cell [$tech findLayer $layer] $x0 $y0 $x1 $y1] eq "NULL"} {
+      error "overhang_eco: $master takes no blockage on $layer"
+    }
+    incr blockages
+  }
+}
+
+# a grid of the pieces at each copy by layer, for the search below
 set bin [expr {round(2.0 * $dbu)}]
 set reach [expr {round($eco_reach * $dbu)}]
-set obstructions {}
 set copies 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -65,7 +81,6 @@ foreach inst [$block getInsts] {
   foreach piece [dict get $pieces $master] {
     lassign $piece layer x0 y0 x1 y1
     set box [list [expr {$ox + $x0}] [expr {$oy + $y0}] [expr {$ox + $x1}] [expr {$oy + $y1}]]
-    lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
     lassign $box bx0 by0 bx1 by1
     for {set gx [expr {($bx0 - $reach) / $bin}]} {$gx <= ($bx1 + $reach) / $bin} {incr gx} {
       for {set gy [expr {($by0 - $reach) / $bin}]} {$gy <= ($by1 + $reach) / $bin} {incr gy} {
@@ -140,7 +155,7 @@ foreach net [$block getNets] {
 }
 
 set out [open $reports/overhang_nets.txt w]
-puts $out "$listed pieces past the partitions' outlines, at $copies copies: [llength $obstructions] blockages"
+puts $out "$listed pieces past the partitions' outlines added to their masters' blockages ($blockages), at $copies copies"
 puts $out "[llength $rerouted] nets within $eco_reach um of a piece on the same layer, rerouted:"
 foreach net $rerouted {
   puts $out "  [$net getName]"
@@ -162,13 +177,9 @@ if {[llength $rerouted]} {
 detailed_route -check_only -output_drc $reports/overhang_drc.rpt
 set violations [regexp -all -line {^\s*violation type} [read [open $reports/overhang_drc.rpt]]]
 
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-
 set out [open $reports/overhang_summary.txt w]
-puts $out "$level overhang ECO: $listed pieces at $copies copies blocked, [llength $rerouted] nets rerouted,\
-  router violations with the pieces blocked $before before and $violations after"
+puts $out "$level overhang ECO: $listed pieces blocked in the partitions' masters, at $copies copies,\
+  [llength $rerouted] nets rerouted, router violations $before before and $violations after"
 close $out
 if {$violations} {
   error "overhang_eco: $violations router violations with the partitions' metal past their outlines blocked ($reports/overhang_drc.rpt)"
