@@ -71,7 +71,9 @@ about four minutes, most of them for flat timing.
        merged in
    * - ``lef/``
      - ``LEVEL.lef``
-     - the abstract script on each level's final database
+     - the abstract script on each level's final database, with the metal
+       and cuts that the level's GDS draws past its outline added as
+       blockages
    * - ``lib/``
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
        (SS, TT, FF)
@@ -118,6 +120,14 @@ Some views need a word of explanation:
   windows at the signal pins. The top's supply pins are its M9 straps, which
   lie under that blockage, as the partitions' M6 supply pins do in the
   abstracts that the top was built with.
+* Each level's layout reaches past its outline on the north and south
+  edges: the rails on M1 and M2 by 9 nm, and the power grid's via stacks on
+  those rails, whose pads stand up to 17 nm out on M3, 12 nm on M4, 23 nm
+  (partitions) or 27 nm (top) on M5 to M7, and whose cuts stand 9 to 16 nm
+  out; the top's M9 straps end 9 nm out. Every such piece is a blockage of
+  its own in the level's abstract, so a parent's router keeps its spacing
+  from it. A parent that abuts the top's north or south edge must allow for
+  it.
 * The SRAMs have no layout in the kit and stay empty cells in the GDS. Their
   layouts must be merged in by the integration flow.
 * The flat timing reports carry their own verdict line. A run that fails,

@@ -1,15 +1,87 @@
 Release notes
 =============
 
+Release 1.6 (not signed off yet)
+--------------------------------
+
+Release 1.6 is to hand over the layouts of run 020
+(runs/020_abstract_overhang.rst): the lanes and the combine from one ``make
+signoff`` at commit 7b5c83f in a fresh clone with an empty ``build/``, and
+the top at 78bddc6. It is not signed off: the top's whole and release
+sign-off runs have not run on the top of 78bddc6. On the top of 095a741
+the whole run failed the routing check alone (85 spacing items against the
+partitions' blockages past their outlines), which 78bddc6 mends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Whole run (``--record``)
+     - Release run
+   * - fre_lane (7b5c83f)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - fre_combine (7b5c83f)
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - fre_top (095a741)
+     - SIGNOFF FAIL, 28 checks passed, routing failed
+     - not run to its end
+   * - fre_top (78bddc6)
+     - not run; ``--only routing``: PASS, 6 of 6 items
+     - not run
+
+Changes since release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.5's top broke the kit's M3.S.1 (18 nm) at (300.356, 543.264)
+  um: a top wire's line end stood 14 nm from an M3 pad of lane 3's power
+  grid. The partitions' power grids stand via stacks on the rails of their
+  north and south edges, and their pads and cuts reach up to 23 nm past the
+  outline, the rails 9 nm; the abstracts blocked only up to the outline.
+  Sign-off's DRC did not show it (it samples windows at this size, and its
+  deck's M1 to M3 spacing rules pass over gaps at edges of 36 nm or less).
+- The routed abstracts of the partitions and the top's hand-off abstract
+  now block every piece of metal or cut that the level's GDS draws past its
+  outline. The top's layout stages read the abstracts blocked up to the
+  outline, as before, and a last routing stage adds the pieces to the
+  partitions' blockages and reroutes the 217 top nets that came within 0.2
+  um of them; the router then reads no violation against them.
+- ``make gaps``: every gap below each metal layer's least spacing, M1 to
+  M9, over the whole die of each level; none at any level. It runs in
+  ``make signoff``, and CI runs its cases (``make layout-scripts-test``).
+- Figures that moved, on the top of 095a741 in sign-off: hold at FF in the
+  shift mode +4.7 ps (+5.0), setup at SS +45.8 ps (+46.2), port skew 20.4 /
+  18.8 ps at SS / FF (19.9 / 19.0); in flat timing on the top of 78bddc6,
+  skew across the hierarchy 77.9 ps at SS (77.8) and 91.3 ps in the shift
+  mode (91.1).
+- No RTL changed; the partitions' layouts are release 1.5's.
+
+Open items
+~~~~~~~~~~
+
+- Sign-off's DRC reads a sample of windows at the top and passes over gaps
+  at short edges on M1 to M3; ``make gaps`` measures each layer's least
+  spacing over the whole die, but the wider tip-to-side and tip-to-tip
+  rules of M1 to M3 and the cut layers are measured over the whole die by
+  neither.
+- The shift mode's sign-off hold at the top, the lanes' loose design slew
+  and the partitions' mutant survivors stand as in release 1.5.
+
+Release 1.5 is rebuilt from its own commit: check out 21b2f7a and run
+``make signoff`` with an empty ``build/``. Its top breaks M3.S.1 at the
+place above.
+
 Release 1.5
 -----------
 
 Release 1.5 hands over the layouts of run 019 (runs/019_clock_ribs.rst),
 built at commit 21b2f7a by one ``make signoff`` in a fresh clone with an
 empty ``build/``, which exited 0. The commits after it add console outputs,
-run records, documents and pictures; they change no layout. Every level is
-signed off: the sign-off command passes at every level and the project's
-own scripts pass, flat timing included.
+run records, documents and pictures; they change no layout. The sign-off
+command passes at every level and the project's own scripts of that time
+pass, flat timing included, but its top's GDS breaks the kit's M3.S.1 at
+(300.356, 543.264) um, which neither showed (release 1.6 mends it).
 
 .. list-table::
    :header-rows: 1

@@ -53,3 +53,6 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-25,fre_top,04a98fd,signoff,25.5,0.0,5.3,152,0,3362.8,21592,one make signoff from an empty build/: SIGNOFF PASS lane 28 combine 28 top 29; targets met; flat timing fails at TT/FF on lane 2 clock-port slew only; aims 18 of 25 (run 018)
 2026-12-26,fre_top,21b2f7a,route,45.6,0.0,13.3,192,0,3325.7,21393,rib repeaters and slew-bounded rib drivers; design slews unchanged; root_lead 23; hold margin 12: 4669 hold buffers 9.40% (run 019)
 2026-12-26,fre_top,21b2f7a,signoff,46.2,0.0,5.0,192,0,3325.7,21393,one make signoff from an empty build/ exited 0: SIGNOFF PASS lane 28 combine 28 top 29; targets met; flat timing PASS every corner and mode; aims 17 of 25 (run 019)
+2026-12-26,fre_top,7b5c83f,signoff,16.2,0.0,6.8,,0,3339.2,20732,abstracts with the metal past the partitions' outlines in every top stage: SIGNOFF PASS lane 28 combine 28 top 29; metal gaps none; flat timing fails at SS (skew 107.4/111.2 ps; shift insertion 607.6 ps); not kept (run 020)
+2026-12-26,fre_top,095a741,signoff,45.8,0.0,4.7,,0,3325.7,21393,top stages as release 1.5 then a stage that blocks the pieces as top blockages and reroutes 217 nets: SIGNOFF FAIL top (routing: 85 spacing items against the partitions' blockages); metal gaps none; flat timing PASS (run 020)
+2026-12-26,fre_top,78bddc6,route,,,,,0,3325.7,21393,the pieces join the partitions' own blockages: router 93 violations before the reroute and 0 after; flat timing PASS; whole sign-off run not run (run 020)

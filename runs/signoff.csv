@@ -37,12 +37,12 @@ fre_top,core_area_um2,235607
 fre_top,die_area_um2,235607
 fre_top,excepted_endpoints,662
 fre_top,exceptions,8
-fre_top,hold_slack_ns,0.004975
+fre_top,hold_slack_ns,0.004653
 fre_top,max_delays_ns,0.8889
 fre_top,multicycles,1
 fre_top,period_ns,0.8889
-fre_top,power_mw,287.884
-fre_top,setup_slack_ns,0.046211
+fre_top,power_mw,287.886
+fre_top,setup_slack_ns,0.045802
 fre_top,synth_cells,11014
 fre_top,timed_endpoints,30181
-fre_top,wire_length_um,453313
+fre_top,wire_length_um,453304
