@@ -6,6 +6,11 @@ synth = "build/fre_combine/1_synth.v"
 def = "build/fre_combine/6_final.def"
 gds = "build/fre_combine/6_final.gds"
 
+# the project's own deck: metal spacing over the whole die, short edges
+# included, which the flow's deck passes over (rules/metal_spacing.drc)
+[decks]
+own = ["rules/metal_spacing.drc"]
+
 # modes
 [[mode]]
 name = "func"
