@@ -20,8 +20,27 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_1_grt.odb flow/route.tcl $$(BACKEND_SETTING
 $(BUILD)/%/5_3_eco.odb: $(BUILD)/%/5_route.odb flow/eco.tcl $$(BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_corners,$*,flow/eco.tcl,$<),5_3_eco)
 
+# The level at timing closure: fill, database, DEF and SPEF of the ECO stage's
+# result, as the final stage makes them, with its reports in reports/closure.
+# The top is laid out against the timing views of this database
+# (views/routed), so that the pad stage below, which moves no cell and
+# reroutes some hundreds of nets, does not lay the top out anew: its views
+# differ from these in the last digits, and the top's placement and clock
+# tree follow any change of its inputs. Sign-off, flat timing and the
+# hand-off read the final database and its views (views/final).
+$(BUILD)/%/5_5_closure.odb: $(BUILD)/%/5_3_eco.odb flow/finish.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,mkdir -p $(@D)/reports/closure && \
+	  $(subst REPORTS=$(@D)/reports ,REPORTS=$(@D)/reports/closure ,$(call layout_corners,$*,flow/finish.tcl,$<)),5_5_closure)
+
+$(BUILD)/%/5_5_closure.def $(BUILD)/%/5_5_closure.spef: $(BUILD)/%/5_5_closure.odb ;
+
+# the grid's M3 via pads drawn 38 nm tall, the nets near them rerouted
+# (flow/pad_eco.tcl)
+$(BUILD)/%/5_4_pads.odb: $(BUILD)/%/5_3_eco.odb flow/pad_eco.tcl $$(BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_corners,$*,flow/pad_eco.tcl,$<),5_4_pads)
+
 # fill, final database, DEF and SPEF, extracted timing
-$(BUILD)/%/6_final.odb: $(BUILD)/%/5_3_eco.odb flow/finish.tcl $$(BACKEND_SETTINGS) FORCE
+$(BUILD)/%/6_final.odb: $(BUILD)/%/5_4_pads.odb flow/finish.tcl $$(BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_corners,$*,flow/finish.tcl,$<),6_final)
 
 $(BUILD)/%/6_final.def $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.odb ;
@@ -61,12 +80,20 @@ CLOCK_PORT_SLEW_fre_combine_slow := 35
 CLOCK_PORT_SLEW_fre_combine_typical := 25
 CLOCK_PORT_SLEW_fre_combine_fast := 25
 
-# Routed views of a partition for the top, each corner in a session of its
-# own, with the clock-port latency of each corner.
+# Timing views of a partition, each corner in a session of its own, with the
+# clock-port latency of each corner: at timing closure for the top's layout
+# (views/routed, reports/clock_port_latency_CORNER.txt), and of the final
+# database for sign-off, flat timing and the hand-off (views/final,
+# reports/final/clock_port_latency_CORNER.txt).
 define routed_view_rule
-$(BUILD)/$(1)/views/routed/$(1)_$(2).lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/routed_view.tcl \
+$(BUILD)/$(1)/views/routed/$(1)_$(2).lib: $(BUILD)/$(1)/5_5_closure.odb $(BUILD)/$(1)/5_5_closure.spef flow/routed_view.tcl \
   flow/backend.tcl flow/common.tcl flow/$(1).tcl $$$$(call level_sdc,$(1)) FORCE
-	$$(call run_stage,$$(call layout_corner,$(1),flow/routed_view.tcl,$$<,$(2)),routed_view_$(2))
+	$$(call run_stage,$$(call layout_corner,$(1),flow/routed_view.tcl,$$<,$(2),$(BUILD)/$(1)/5_5_closure.spef),routed_view_$(2))
+
+$(BUILD)/$(1)/views/final/$(1)_$(2).lib: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef flow/routed_view.tcl \
+  flow/backend.tcl flow/common.tcl flow/$(1).tcl $$$$(call level_sdc,$(1)) FORCE
+	$$(call run_stage,mkdir -p $(BUILD)/$(1)/reports/final && \
+	  $$(call layout_corner,$(1),flow/routed_view.tcl,$$<,$(2),$(BUILD)/$(1)/6_final.spef,$(BUILD)/$(1)/reports/final),final_view_$(2))
 endef
 
 define routed_views_rule
@@ -84,6 +111,11 @@ $(BUILD)/$(1)/reports/clock_port_latency.txt: $(BUILD)/$(1)/views/routed/$(1).le
   $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/routed/$(1)_$(corner).lib)
 	@cat $(foreach corner,$(CORNERS),$(BUILD)/$(1)/reports/clock_port_latency_$(corner).txt) > $$@
 	@cat $$@
+
+$(BUILD)/$(1)/reports/final/clock_port_latency.txt: $(BUILD)/$(1)/views/routed/$(1).lef \
+  $(foreach corner,$(CORNERS),$(BUILD)/$(1)/views/final/$(1)_$(corner).lib)
+	@cat $(foreach corner,$(CORNERS),$(BUILD)/$(1)/reports/final/clock_port_latency_$(corner).txt) > $$@
+	@cat $$@
 endef
 
 $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call routed_view_rule,$(level),$(corner)))))
@@ -100,7 +132,7 @@ $(BACKEND_SHORT_$(1))-grt: $(BUILD)/$(1)/5_1_grt.odb
 $(BACKEND_SHORT_$(1))-route: $(BUILD)/$(1)/5_route.odb
 $(BACKEND_SHORT_$(1))-final: $(BUILD)/$(1)/6_final.odb
 $(BACKEND_SHORT_$(1))-gds: $(BUILD)/$(1)/6_final.gds
-$(BACKEND_SHORT_$(1))-routed-views: $(BUILD)/$(1)/reports/clock_port_latency.txt
+$(BACKEND_SHORT_$(1))-routed-views: $(BUILD)/$(1)/reports/clock_port_latency.txt $(BUILD)/$(1)/reports/final/clock_port_latency.txt
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call backend_targets,$(level))))
 

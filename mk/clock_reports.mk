@@ -13,11 +13,11 @@ CLOCK_MODES := func shift
 # layout of each level, by default the routed one in BUILD
 $(foreach level,$(LEVELS),$(eval CLOCK_LAYOUT_$(level) ?= $(BUILD)/$(level)))
 
-# The top is timed with the partitions' routed views of the same corner and
+# The top is timed with the partitions' final views of the same corner and
 # the clock-port latencies written beside them.
-clock_views = $(foreach level,$(PARTITIONS),$(CLOCK_LAYOUT_$(level))/views/routed/$(level)_$(1).lib)
+clock_views = $(foreach level,$(PARTITIONS),$(CLOCK_LAYOUT_$(level))/views/final/$(level)_$(1).lib)
 CLOCK_PORT_LATENCIES = $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),\
-  $(CLOCK_LAYOUT_$(level))/reports/clock_port_latency_$(corner).txt))
+  $(CLOCK_LAYOUT_$(level))/reports/final/clock_port_latency_$(corner).txt))
 clock_libraries = $(LIB_FILES_$(2)) $(if $(filter $(CLOCK_TOP),$(1)),$(call clock_views,$(2)))
 clock_inputs = $(CLOCK_LAYOUT_$(1))/6_final.odb $(CLOCK_LAYOUT_$(1))/6_final.spef \
   $(if $(filter $(CLOCK_TOP),$(1)),$(call clock_views,$(2)) $(CLOCK_PORT_LATENCIES))
@@ -72,8 +72,8 @@ $(CLOCK_EXCERPTS)/$(1)_clock.txt: $(call clock_files,$(1))
 	    $$(call paragraph,Partition clock pins,$$$$file) >> $$@.part; echo >> $$@.part; \
 	  done; \
 	else \
-	  echo "clock-port latency, written with the routed views" >> $$@.part; \
-	  cat $(foreach corner,$(CORNERS),$(CLOCK_LAYOUT_$(1))/reports/clock_port_latency_$(corner).txt) >> $$@.part; \
+	  echo "clock-port latency, written with the final views" >> $$@.part; \
+	  cat $(foreach corner,$(CORNERS),$(CLOCK_LAYOUT_$(1))/reports/final/clock_port_latency_$(corner).txt) >> $$@.part; \
 	fi
 	@mv $$@.part $$@
 

@@ -13,8 +13,8 @@ KIT_CORNER_slow := SS
 KIT_CORNER_typical := TT
 KIT_CORNER_fast := FF
 
-# The top is timed with the partitions' routed views of the same corner.
-handoff_block_libs = $(if $(filter fre_top,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_$(2).lib))
+# The top is timed with the partitions' final views of the same corner.
+handoff_block_libs = $(if $(filter fre_top,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/final/$(level)_$(2).lib))
 HANDOFF_BLOCK_LEFS := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
 
 # every view as KIND:LEVEL:CORNER_OR_MODE:FILE
@@ -59,7 +59,7 @@ $(BUILD)/fre_top/handoff/fre_top_$(1).lib: $(BUILD)/fre_top/6_final.odb $(BUILD)
 endef
 $(foreach corner,$(CORNERS),$(eval $(call handoff_top_view_rule,$(corner))))
 
-handoff_lib_source = $(if $(filter fre_top,$(1)),$(BUILD)/fre_top/handoff/fre_top_$(2).lib,$(BUILD)/$(1)/views/routed/$(1)_$(2).lib)
+handoff_lib_source = $(if $(filter fre_top,$(1)),$(BUILD)/fre_top/handoff/fre_top_$(2).lib,$(BUILD)/$(1)/views/final/$(1)_$(2).lib)
 
 define handoff_lib_rule
 $(HANDOFF_DIR)/lib/$(1)_$(2).lib: $(call handoff_lib_source,$(1),$(2))
@@ -110,11 +110,11 @@ $(call add_view,sdc,$(1),$(2),$(HANDOFF_DIR)/sdc/$(1)_$(2).sdc)
 endef
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(level),$(mode)))))
 
-# clock-port latency of the partitions, written with their routed views
+# clock-port latency of the partitions, written with their final views
 define handoff_latency_rule
-$(HANDOFF_DIR)/reports/$(1)_clock_port_latency_$(2).txt: $(BUILD)/$(1)/views/routed/$(1)_$(2).lib
+$(HANDOFF_DIR)/reports/$(1)_clock_port_latency_$(2).txt: $(BUILD)/$(1)/views/final/$(1)_$(2).lib
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/reports/clock_port_latency_$(2).txt $$@
+	cp $(BUILD)/$(1)/reports/final/clock_port_latency_$(2).txt $$@
 $(call add_view,report,$(1),$(KIT_CORNER_$(2)),$(HANDOFF_DIR)/reports/$(1)_clock_port_latency_$(2).txt)
 endef
 $(foreach level,$(PARTITIONS),$(foreach corner,$(CORNERS),$(eval $(call handoff_latency_rule,$(level),$(corner)))))

@@ -5,9 +5,11 @@ include tools/top_backend.mk
 
 TOP_DIR = $(BUILD)/fre_top
 
-# Reports, views and flat timing read the partitions' routed views, one a
-# corner. The clock stage reads every corner's clock-port latency, the typical
-# one included.
+# The top's layout stages and their reports read the partitions' views at
+# timing closure (views/routed, mk/backend.mk), one a corner; sign-off, flat
+# timing, the clock reports and the hand-off read their final views. The
+# clock stage reads every corner's clock-port latency, the typical one
+# included.
 top_views = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level)_$(1).lib)
 TOP_ROUTED_LEFS = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$(level).lef)
 
@@ -35,7 +37,7 @@ TOP_BACKEND_SETTINGS = flow/backend.tcl flow/common.tcl flow/fre_top.tcl $(call 
   tools/repair.tcl tools/top_repair.tcl tools/routed_repair.tcl $(BLOCK_LEFS_fre_top) \
   $(call budget_views,slow) $(call budget_views,fast) $(call top_views,typical)
 
-TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 5_3_shift 5_4_limits 5_5_overhang 6_final
+TOP_STAGES := 4_cts 5_1_grt 5_route 5_3_eco 5_3_shift 5_4_limits 5_5_overhang 5_6_pads 6_final
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_slow = $(LIB_FILES) $(call budget_views,slow)
 $(foreach stage,$(TOP_STAGES),$(TOP_DIR)/$(stage).odb): private LIB_FILES_fast = $(call corner_libs,FF) $(MACRO_LIBS) $(call budget_views,fast)
 
@@ -86,7 +88,12 @@ OVERHANG_PIECES = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views/routed/$
 $(TOP_DIR)/5_5_overhang.odb: $(TOP_DIR)/5_4_limits.odb flow/overhang_eco.tcl $(OVERHANG_PIECES) $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,env OVERHANG_PIECES="$(OVERHANG_PIECES)" $(call layout_top_corners,flow/overhang_eco.tcl,$<),5_5_overhang)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_overhang.odb flow/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
+# the top's own grid M3 via pads drawn 38 nm tall, the nets near them
+# rerouted (flow/pad_eco.tcl)
+$(TOP_DIR)/5_6_pads.odb: $(TOP_DIR)/5_5_overhang.odb flow/pad_eco.tcl $(TOP_BACKEND_SETTINGS) FORCE
+	$(call run_stage,$(call layout_top_corners,flow/pad_eco.tcl,$<),5_6_pads)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_6_pads.odb flow/finish.tcl $(TOP_BACKEND_SETTINGS) FORCE
 	$(call run_stage,$(call layout_top_corners,flow/finish.tcl,$<),6_final)
 
 # Clock arrivals and slack of the routed top in each mode, one corner a

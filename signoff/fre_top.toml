@@ -94,13 +94,13 @@ output_ns = [0.0, 4.0]
 name = "fre_lane"
 lef = "$build/fre_lane/views/routed/fre_lane.lef"
 gds = "$build/fre_lane/6_final.gds"
-lib = { slow = "$build/fre_lane/views/routed/fre_lane_slow.lib", typical = "$build/fre_lane/views/routed/fre_lane_typical.lib", fast = "$build/fre_lane/views/routed/fre_lane_fast.lib" }
+lib = { slow = "$build/fre_lane/views/final/fre_lane_slow.lib", typical = "$build/fre_lane/views/final/fre_lane_typical.lib", fast = "$build/fre_lane/views/final/fre_lane_fast.lib" }
 
 [[macro]]
 name = "fre_combine"
 lef = "$build/fre_combine/views/routed/fre_combine.lef"
 gds = "$build/fre_combine/6_final.gds"
-lib = { slow = "$build/fre_combine/views/routed/fre_combine_slow.lib", typical = "$build/fre_combine/views/routed/fre_combine_typical.lib", fast = "$build/fre_combine/views/routed/fre_combine_fast.lib" }
+lib = { slow = "$build/fre_combine/views/final/fre_combine_slow.lib", typical = "$build/fre_combine/views/final/fre_combine_typical.lib", fast = "$build/fre_combine/views/final/fre_combine_fast.lib" }
 
 # memories inside the partitions
 [[macro]]
