@@ -159,6 +159,34 @@ if {[llength $rerouted]} {
   detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer
 }
 
+# Slew and capacitance limits after the reroute, repaired as in the limits
+# stage (flow/limits_eco.tcl) while the blockages still steer the router: a
+# rerouted net of the top took a detour that broke the slew limit at two
+# pins in sign-off (517 ps at a clock gate's enable, against 320 ps).
+proc extracted_limits {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_built_constraints
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set spef $::env(RESULTS)/[file rootname [file tail $::env(OUTPUT)]]_input.spef
+set broken [extracted_limits $spef]
+report_check_types -max_slew -max_capacitance -violators > $reports/pad_drv_before.txt
+if {$broken} {
+  set repair_reachable_ends 1
+  source $::env(REPAIR_SETTINGS)
+  source $::env(ROUTED_REPAIR)
+  check_placement
+  set broken_after [extracted_limits $spef]
+} else {
+  set broken_after 0
+}
+report_check_types -max_slew -max_capacitance -violators > $reports/pad_drv.txt
+
 foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
@@ -168,11 +196,15 @@ set violations [regexp -all -line {^\s*violation type} [read [open $reports/pad_
 
 set out [open $reports/pad_summary.txt w]
 puts $out "$level pad ECO: [dict size $pads] M3 via pads drawn 38 nm tall, [llength $rerouted] nets rerouted,\
-  router violations $before before and $violations after"
+  router violations $before before and $violations after, slew and capacitance violations $broken after the reroute\
+  and $broken_after after repair"
 close $out
 puts "$level pad ECO: [dict size $pads] pads, [llength $rerouted] nets rerouted, router violations $before before and $violations after"
 if {$violations} {
   error "pad_eco: $violations router violations after the M3 via pads were drawn 38 nm tall ($reports/pad_drc.rpt)"
+}
+if {$broken_after} {
+  error "pad_eco: $broken_after slew or capacitance violations left after the reroute ($reports/pad_drv.txt)"
 }
 
 save_checkpoint
