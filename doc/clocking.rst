@@ -1077,8 +1077,11 @@ views the top used time that a partition happened to leave: flat timing of
 run 011 found lane 0's weight bus 37.8 ps and lane 3's scan inputs 53.0 ps
 past their outside budgets, while every path met as a whole. With the budget
 views every port of every copy meets its budget at SS, TT and FF in both
-modes (run 012). Flat timing, the hand-off views and the clock reports still
-read the routed views.
+modes (run 012). The routed views that the budget views copy are those of
+the partition at timing closure, before the stage that draws the grid's M3
+via pads taller and reroutes the nets near them (flow/pad_eco.tcl); flat
+timing, sign-off, the hand-off views and the clock reports read the views of
+the final database.
 
 The partitions' scan ports follow the top's scan pins, which are wired
 straight to them. In the functional mode they take the data ports' split. In

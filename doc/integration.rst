@@ -91,7 +91,8 @@ about four minutes, most of them for flat timing.
    * - ``reports/``
      - clock-port latency of each partition at each corner, and the top's
        clock tree and flat timing at SS and FF in both modes
-     - the routed views, ``make top-clock`` and ``make flat-timing``
+     - the partitions' final views, ``make top-clock`` and ``make
+       flat-timing``
 
 ``MANIFEST.tsv`` lists each file with its view, level, corner or mode, the
 git commit of the sources (marked ``-dirty`` when tracked files were
@@ -122,12 +123,17 @@ Some views need a word of explanation:
   abstracts that the top was built with.
 * Each level's layout reaches past its outline on the north and south
   edges: the rails on M1 and M2 by 9 nm, and the power grid's via stacks on
-  those rails, whose pads stand up to 17 nm out on M3, 12 nm on M4, 23 nm
+  those rails, whose pads stand up to 19 nm out on M3, 12 nm on M4, 23 nm
   (partitions) or 27 nm (top) on M5 to M7, and whose cuts stand 9 to 16 nm
   out; the top's M9 straps end 9 nm out. Every such piece is a blockage of
   its own in the level's abstract, so a parent's router keeps its spacing
   from it. A parent that abuts the top's north or south edge must allow for
   it.
+* The power grid's M3 via pads are drawn 38 nm tall (a stage after routing,
+  flow/pad_eco.tcl), so that their sides are long edges in the kit's rules
+  and the least spacing of 18 nm holds beside them; their top and bottom
+  edges keep 25 nm from any line end. A parent that routes M3 near a
+  level's edge sees them in the abstract.
 * The SRAMs have no layout in the kit and stay empty cells in the GDS. Their
   layouts must be merged in by the integration flow.
 * The flat timing reports carry their own verdict line. A run that fails,

@@ -1,16 +1,13 @@
 Release notes
 =============
 
-Release 1.6 (not signed off yet)
---------------------------------
+Release 1.6
+-----------
 
-Release 1.6 is to hand over the layouts of run 020
-(runs/020_abstract_overhang.rst): the lanes and the combine from one ``make
-signoff`` at commit 7b5c83f in a fresh clone with an empty ``build/``, and
-the top at 78bddc6. It is not signed off: the top's whole and release
-sign-off runs have not run on the top of 78bddc6. On the top of 095a741
-the whole run failed the routing check alone (85 spacing items against the
-partitions' blockages past their outlines), which 78bddc6 mends.
+Release 1.6 hands over the layouts of run 021 (runs/021_pad_spacing.rst),
+built from an empty ``build/`` in a fresh clone: the partitions at def491c
+and the top at 09e3c0a (the partitions' databases are byte for byte the
+same at both commits).
 
 .. list-table::
    :header-rows: 1
@@ -18,59 +15,62 @@ partitions' blockages past their outlines), which 78bddc6 mends.
    * - Level
      - Whole run (``--record``)
      - Release run
-   * - fre_lane (7b5c83f)
+   * - fre_lane
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-   * - fre_combine (7b5c83f)
+   * - fre_combine
      - SIGNOFF PASS, 28 checks
      - SIGNOFF PASS, 29 checks
-   * - fre_top (095a741)
-     - SIGNOFF FAIL, 28 checks passed, routing failed
-     - not run to its end
-   * - fre_top (78bddc6)
-     - not run; ``--only routing``: PASS, 6 of 6 items
-     - not run
+   * - fre_top
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
 
 Changes since release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Release 1.5's top broke the kit's M3.S.1 (18 nm) at (300.356, 543.264)
-  um: a top wire's line end stood 14 nm from an M3 pad of lane 3's power
-  grid. The partitions' power grids stand via stacks on the rails of their
-  north and south edges, and their pads and cuts reach up to 23 nm past the
-  outline, the rails 9 nm; the abstracts blocked only up to the outline.
-  Sign-off's DRC did not show it (it samples windows at this size, and its
-  deck's M1 to M3 spacing rules pass over gaps at edges of 36 nm or less).
-- The routed abstracts of the partitions and the top's hand-off abstract
-  now block every piece of metal or cut that the level's GDS draws past its
-  outline. The top's layout stages read the abstracts blocked up to the
-  outline, as before, and a last routing stage adds the pieces to the
-  partitions' blockages and reroutes the 217 top nets that came within 0.2
-  um of them; the router then reads no violation against them.
-- ``make gaps``: every gap below each metal layer's least spacing, M1 to
-  M9, over the whole die of each level; none at any level. It runs in
-  ``make signoff``, and CI runs its cases (``make layout-scripts-test``).
-- Figures that moved, on the top of 095a741 in sign-off: hold at FF in the
-  shift mode +4.7 ps (+5.0), setup at SS +45.8 ps (+46.2), port skew 20.4 /
-  18.8 ps at SS / FF (19.9 / 19.0); in flat timing on the top of 78bddc6,
-  skew across the hierarchy 77.9 ps at SS (77.8) and 91.3 ps in the shift
-  mode (91.1).
-- No RTL changed; the partitions' layouts are release 1.5's.
+  um, where a top wire's line end stood 14 nm from an M3 pad of lane 3's
+  power grid past the lane's outline. The partitions' routed abstracts and
+  the top's hand-off abstract now block every piece of metal or cut that
+  the level's GDS draws past its outline, and the top's overhang stage adds
+  those pieces to the partitions' blockages and reroutes the 217 top nets
+  near them.
+- The power grid's M3 via pads, 90 x 34 nm, stood 21 nm beside wires on the
+  next track, under the 25 nm that the kit's M3.S.2 asks from a side of
+  36 nm or less: 2,856 places in a lane, 784 in the combine, 14,835 at the
+  top. A stage after routing draws them 38 nm tall and reroutes the nets
+  near them (lane 418 nets, combine 171, top 380), and repairs the slew and
+  capacitance limits after its reroute. The top is laid out against the
+  partitions' views at timing closure, before that stage; sign-off, flat
+  timing, the clock reports and the hand-off read the final views
+  (``views/final``).
+- rules/metal_spacing.drc measures each metal layer's least spacing and the
+  rules at short edges that the flow's deck passes over (M1 to M3 S.2 to
+  S.6, line ends on M4 to M7, M8 and M9 S.2 and S.3) over the whole die.
+  Sign-off's drc runs it on every level as the project's own deck; ``make
+  gaps`` runs it alone. It finds no fault at any level.
+- Figures that moved, in sign-off: lane setup +14.2 ps and hold +11.2 ps
+  (+14.6 and +12.8), combine +16.8 and +12.8 ps (+16.8 and +13.0);
+  top setup +43.7 ps (+45.8), hold at FF in the shift mode +2.2 ps (+4.7),
+  static drop 0.973% (0.973%), port skew 20.8 / 19.4 ps at SS / FF (20.4 /
+  18.8). The top has 21,395 cells (21,393), its own hold buffers are
+  4,669 (9.40%).
+- No RTL changed.
 
 Open items
 ~~~~~~~~~~
 
-- Sign-off's DRC reads a sample of windows at the top and passes over gaps
-  at short edges on M1 to M3; ``make gaps`` measures each layer's least
-  spacing over the whole die, but the wider tip-to-side and tip-to-tip
-  rules of M1 to M3 and the cut layers are measured over the whole die by
-  neither.
-- The shift mode's sign-off hold at the top, the lanes' loose design slew
-  and the partitions' mutant survivors stand as in release 1.5.
+- The metal spacing deck does not measure line ends on adjacent tracks and
+  parallel run length on M4 to M7, the width-dependent rules of M8 and M9,
+  or any cut layer; no check measures those over the whole die.
+- A lane port's outside hold budget at FF has 0.7 ps to spare in flat
+  timing; the shift mode's sign-off hold at the top, the lanes' loose design
+  slew and the partitions' mutant survivors stand as in release 1.5; the
+  shift-mode hold at the top reads +2.2 ps at FF.
 
 Release 1.5 is rebuilt from its own commit: check out 21b2f7a and run
 ``make signoff`` with an empty ``build/``. Its top breaks M3.S.1 at the
-place above.
+place above, and every level breaks M3.S.2 at the grid's via pads.
 
 Release 1.5
 -----------

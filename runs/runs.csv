@@ -56,3 +56,9 @@ date,level,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,n
 2026-12-26,fre_top,7b5c83f,signoff,16.2,0.0,6.8,,0,3339.2,20732,abstracts with the metal past the partitions' outlines in every top stage: SIGNOFF PASS lane 28 combine 28 top 29; metal gaps none; flat timing fails at SS (skew 107.4/111.2 ps; shift insertion 607.6 ps); not kept (run 020)
 2026-12-26,fre_top,095a741,signoff,45.8,0.0,4.7,,0,3325.7,21393,top stages as release 1.5 then a stage that blocks the pieces as top blockages and reroutes 217 nets: SIGNOFF FAIL top (routing: 85 spacing items against the partitions' blockages); metal gaps none; flat timing PASS (run 020)
 2026-12-26,fre_top,78bddc6,route,,,,,0,3325.7,21393,the pieces join the partitions' own blockages: router 93 violations before the reroute and 0 after; flat timing PASS; whole sign-off run not run (run 020)
+2026-12-27,fre_combine,d83f5fb,route,10.3,0.0,38.3,,0,,,work tree: grid pads drawn 38 nm tall in the grid stage with blockages; routed anew; metal spacing no fault; flat timing fails at SS inside the combine (-27.5 ps) and a lane port's hold budget at FF (-7.3 ps); not kept (run 021)
+2026-12-27,fre_top,16880d0,route,26.1,0.0,13.4,,0,3455.9,22421,work tree: pad stage after routing with the top laid out anew on the new views: top hold buffers 11.56% (target under 10%); flat skew 108.6 ps at FF; not kept (run 021)
+2026-12-27,fre_lane,def491c,signoff,14.2,0.0,11.2,,0,3448.5,23920,pad stage (26839 pads; 418 nets rerouted): SIGNOFF PASS whole 28 and release 29; metal spacing no fault (run 021)
+2026-12-27,fre_combine,def491c,signoff,16.8,0.0,12.8,,0,2980.7,19540,pad stage (7678 pads; 171 nets rerouted): SIGNOFF PASS whole 28 and release 29; metal spacing no fault (run 021)
+2026-12-27,fre_top,def491c,signoff,,,,,,3325.7,21393,pad stage after the limits stage: whole run killed by the memory limit after an hour with electrical failed (2 pins over the slew limit); not kept (run 021)
+2026-12-27,fre_top,09e3c0a,signoff,43.7,0.0,2.2,,0,3326.4,21395,the pad stage repairs limits after its reroute (380 nets; 2 slew pins repaired): SIGNOFF PASS top whole 29 and release 30; flat timing PASS every corner and mode; targets met (hold buffers 9.40%); metal spacing no fault at any level (run 021)

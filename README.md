@@ -12,7 +12,7 @@ cycles. It is built in ASAP7 at 1.125 GHz as four hardened lanes
 
 ![The routed top: four lanes in one column, the combine east of them, the clock spine in the channel between](doc/images/fre_top_routed.png)
 
-The routed top of 78bddc6 (run 020), drawn by `make top-routed-picture`.
+The routed top of 09e3c0a (run 021), drawn by `make top-routed-picture`.
 
 The documents are in `doc/`: the specification, the interface (ports,
 registers and what happens where requests meet), floorplan, clocking,
@@ -21,57 +21,58 @@ review.
 
 ## Status
 
-Not signed off. Release 1.5 (run 019) is the last release that the sign-off
-command passed at every level, but its top's GDS breaks the kit's M3.S.1
-rule at (300.356, 543.264) um, where a top wire's line end stands 14 nm
-from an M3 pad of lane 3's power grid, which reaches 17 nm past the lane's
-outline. Sign-off did not show it: its DRC runs the flow's deck on a sample
-of windows at this size, and that deck passes over gaps at short edges.
+Signed off: `SIGNOFF PASS` at every level, in the whole runs and in the
+release runs (release 1.6).
 
-Run 020 (runs/020_abstract_overhang.rst) mends it. The partitions' abstracts
-now block the metal and cuts that their GDS draws past the outline, and the
-top's last routing stage adds those pieces to the partitions' blockages and
-reroutes the top nets that come near them (217 nets); the stages before it
-lay the top out as in release 1.5. The project's own gap check, `make
-gaps`, measures every gap below each metal layer's least spacing, M1 to M9,
-over the whole die of each level.
+The figures come from run 021 (runs/021_pad_spacing.rst): every level built
+from an empty `build/` in a fresh clone, the partitions at def491c and the
+top at 09e3c0a (the partitions' databases are byte for byte the same at
+both commits), with the whole sign-off run of each level (`--record`) and
+its release run.
 
-Where each level stands:
+| Level | Whole run | Release run |
+|---|---|---|
+| fre_lane | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| fre_combine | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| fre_top | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 
-- The lane and the combine: layouts unchanged (their GDS byte for byte
-  those of a build of 7efcff8, release 1.5's commit), `SIGNOFF PASS` in the
-  whole runs (28 checks each, `--record`) and the release runs (29 each) of
-  one `make signoff` at 7b5c83f in a fresh clone; `make gaps` finds no gap.
-- The top at 095a741, built in that clone: the whole run read `SIGNOFF
-  FAIL`, 28 checks passed and the routing check failed, 85 spacing items on
-  M4 and M5 between top wires and the partitions' blockages past their
-  outlines, which sign-off counts as wide metal (runs/signoff/020/). The
-  drc check passed.
-- The top at 78bddc6 mends that (the pieces join the partitions' own
-  blockages, and the router reads 0 violations against them). On a build of
-  that tree: `signoff run --only routing` passes (6 of 6 items; such a run reads SIGNOFF PARTIAL); flat timing passes at every corner and
-  mode and `make gaps` finds no gap. The whole and release sign-off runs
-  of the top on it have not run yet: they take some 95 minutes, more than
-  was left.
+Sign-off's drc runs the flow's KLayout deck on a sample of windows of a
+large die (491 of the top's 2,451 windows of 10 um, a fifth), and
+that deck's spacing rules for M1 to M3 pass over every gap that touches an
+edge of 36 nm or less, and on M8 and M9 a short edge against a long one.
+The project's own deck, rules/metal_spacing.drc, which sign-off's drc runs
+on each level's whole GDS (`[decks] own`), measures those rules and each
+metal layer's least spacing over the whole die: M1 to M3 S.2 to S.6, line
+ends on M4 to M7, M8 and M9 S.2 and S.3. It finds no fault at any level.
+It does not measure line ends on adjacent tracks and parallel run length on
+M4 to M7, the width-dependent rules of M8 and M9, or any cut layer; no
+check measures those over the whole die. `make gaps` runs the same deck
+alone (reports in `runs/gaps/`).
 
-The project's own scripts on the build of 095a741 (the top's placement and
-clock tree are the same at 78bddc6) pass: flat timing at SS, TT and FF in
-both modes (every lane's clock pin at 34.0 to 45.4 ps against its design
-slew of 110 / 100 / 100 ps, the combine's at 26.9 / 20.9 / 18.3 ps against
-35 / 25 / 25 ps), the hold-buffer, SLVT and utilization targets of every
-level (the top's own hold buffers 4,669, 9.40% of its own cell area; the
-whole design 5.27% as a figure), the four-state reset check, the scan shift
-of all three levels (10, 10 and 64 chains) and the metal-gap check. `make
-aims` was not run on it.
+The power grid's via stacks from the M2 rails draw M3 pads 90 nm wide; a
+stage after routing draws them 38 nm tall, so that their sides are long
+edges in the kit's rules, and reroutes the nets near them
+(flow/pad_eco.tcl). The top is laid out against the partitions' timing
+views at timing closure, before that stage; sign-off, flat timing, the clock
+reports and the hand-off read the views of the final databases
+(mk/backend.mk).
 
-Sign-off's DRC does not cover the whole layout at this size: on a die of
-over 36 windows of 10 um it runs the flow's deck on a sample of windows (491
-of the top's 2,451), and that deck's M1 to M3 spacing rules pass over any
-gap with an edge of 36 nm or less on either side. `make gaps` stands in for
-both, for the least spacing of each metal layer; the wider tip-to-side and
-tip-to-tip rules of M1 to M3 and the cut layers are measured by neither
-over the whole die. No pending row is listed for this, since sign-off's drc
-check passes and its rules allow no row under which nothing fails.
+The project's own scripts on the layouts of 09e3c0a pass: flat timing at
+SS, TT and FF in both modes, the hold-buffer, SLVT and utilization targets
+of every level (the top's own hold buffers 4,669, 9.40% of its own cell area), the
+four-state reset check, the scan shift of all three levels and the metal
+spacing deck. `make aims`
+reads 17 of its 25 aims met, as at release 1.5 (the misses are listed in
+runs/021_pad_spacing.rst).
+
+Weak points, none of them failing: a lane port's outside hold budget at FF
+has 0.7 ps to spare in flat timing (u_lane1, `seq_headroom1[1]`); the
+shift-mode hold at the top is thin in sign-off (+2.2 ps at FF); the
+lanes' design slew at their clock port is loose (110 ps at SS against the
+pins' 34 to 46 ps); the partitions keep mutant survivors (table below). The
+top's placement and clock tree follow any change of the partitions' views,
+and the top's own hold-buffer share has come out between 9.2% and 11.6% across
+trial layouts.
 
 The top's own hold buffers meet the 10% target because the functional
 mode checks the hold of the control registers' loads into the tile
@@ -80,42 +81,40 @@ are taken only in the core cycle after a control edge, which an RTL
 assertion and the testbench check), and a layout stage repairs the shift
 mode's hold on the routed top (clocking document, What limits the top).
 
-Figures: from run 020 unless the table says otherwise: the partitions'
-sign-off runs at 7b5c83f, the top's at 095a741, the own scripts on the
-build of 095a741. Console outputs of run 020 are in `runs/signoff/020/`
-(release 1.5's in `runs/signoff/`), recorded figures in `runs/signoff.csv`, clock excerpts in
-`runs/clock/`, the metal-gap reports in `runs/gaps/`. Releases 1.3
-(a714db9), 1.4 (04a98fd) and 1.5 (21b2f7a) are rebuilt from their own
-commits; see the release notes.
+Console outputs of run 021 are in `runs/signoff/` (those of earlier runs in
+`runs/signoff/020/` and as the run records name them), recorded figures in
+`runs/signoff.csv`, clock excerpts in `runs/clock/`, the metal spacing
+reports in `runs/gaps/`. Releases 1.3 (a714db9), 1.4 (04a98fd) and 1.5
+(21b2f7a) are rebuilt from their own commits; see the release notes.
 
 RTL freeze: the RTL was frozen at 65a9d8e. It changed in b2ce3bc (each
 lane's quarter of a tile-parameter set copy has a clock gate of its own) and
 in run 018 for three faults of the top's own logic (98abf19, aca902b,
-1ea3d1d) and an assertion (ce4521a). Runs 019 and 020 changed no RTL.
+1ea3d1d) and an assertion (ce4521a). Runs 019 to 021 changed no RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput | 16,384 cycles a tile | 16,384 (`FIGURE tile_cycles`) | testbench workload run, run 020 |
-| Testbench | every run passes | every run passes at every level | sign-off bench group, run 020 |
-| Mutants | 26 of 30, 14 of 20 in control logic | lane 28/30 and 20/20, combine 30/30 and 19/20, top 30/30 and 20/20 (main bench alone 28/19, 28/18, 27/20) | sign-off mutants group, run 020 |
-| Coverage | 90% of lines and branches | top 99.7% / 99.0%, lane 100% / 98.8%, combine 99.5% / 98.3% | sign-off coverage group, run 020 |
-| Routed setup and hold, every mode and corner | not negative | lane +14.6 / +12.8 ps, combine +16.8 / +13.0 ps, top at 095a741 +45.8 / +4.7 ps (shift at FF; func at FF +9.0 ps) (sign-off); flat +9.9 / +10.1 ps | sign-off and flat timing, run 020 |
-| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.33%, combine 0.33%, top at 095a741 0.973% on VDD and on VSS | sign-off, run 020 |
-| Port skew at the port registers | 5% of the period (44.4 ps) | sign-off clocks group passes at every level; the top at 095a741 reads 20.4 ps at SS and 18.8 ps at FF, lane 29.0 ps, combine 21.3 ps | sign-off, run 020 |
-| Power on the workload | | lane 63.2 mW, combine 29.6 mW, top with its partitions 287.9 mW (095a741) | sign-off, run 020 |
-| DRC, LVS, routing | clean | partitions clean; the top at 095a741 passes DRC (on a sample of windows) and LVS (traced to the cells' pins), as the command notes, and fails sign-off's routing check (85 spacing items, mended at 78bddc6, where `--only routing` passes); no metal gap below the least spacing on M1 to M9 over the whole die of any level (`make gaps`) | sign-off and `make gaps`, run 020 |
-| Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 23,920 and 19,540 routed; top 11,014 synthesized, 21,393 routed with 4,669 hold buffers | run 020 |
-| SLVT share | at most 28% of cells | lane 17.5%, combine 12.0%, top 9.94% | own script, run 020 |
-| Hold buffers | under 10% of each level's own cell area | top 9.40% (4,669 buffers), lane 4.52%, combine 4.13%; whole design 5.27% (a figure) | own script, run 020 |
-| Utilization | lane 52%, combine 54% | 51.1%, 53.4% routed | own script, run 020 |
-| Partition clock | one latency, 80 ps skew | lane 276 ps, skew 40.2 ps; combine 284 ps, 26.5 ps (SRAM pins included, sign-off) | sign-off, run 020 |
-| Insertion delay, flat | 595 ps, 714 ps control (SS) | 552.4 ps and 575.1 ps; shift mode 588.8 ps | flat timing, run 020 |
-| Skew across levels, flat | 100 ps | 77.8 ps (SS), 75.4 ps (FF); shift mode 91.4 / 72.1 ps | flat timing, run 020 |
-| Partition clock-port slew, flat | at most the design slew of the partition's views | lanes 34.0 to 45.4 ps against 110 / 100 / 100 ps (SS / TT / FF); combine 26.9 / 20.9 / 18.3 ps against 35 / 25 / 25 ps | flat timing, run 020 |
-| Lane port budgets in four positions | 533 ps outside, 356 ps inside | every port of every copy within its budget at SS, TT and FF in both modes | flat timing, run 020 |
-| Die area, aspect, channels | 235,637 um2 (locked goal), at most 2:1, at most 12 um | 420.336 x 560.52 um = 235,606.7 um2, 1.33:1, 11.88 um | sign-off goals, run 020 |
-| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375 or fewer; every chain of all three levels shifts | own scan check, run 020 |
-| Reset, four-state | no control output unknown after reset | none in 5,696 cycles | own check (make xprop), run 020 |
+| Throughput | 16,384 cycles a tile | 16,384 (`FIGURE tile_cycles`) | testbench workload run, run 021 |
+| Testbench | every run passes | every run passes at every level | sign-off bench group, run 021 |
+| Mutants | 26 of 30, 14 of 20 in control logic | lane 28/30 and 20/20, combine 30/30 and 19/20, top 30/30 and 20/20 (the main bench alone: lane 28 of 30, combine 28 of 30 and 18 of 20, top 27 of 30 and 20 of 20) | sign-off mutants group, run 021 |
+| Coverage | 90% of lines and branches | top 99.7% / 99.0%, lane 100% / 98.8%, combine 99.5% / 98.3% | sign-off coverage group, run 021 |
+| Routed setup and hold, every mode and corner | not negative | lane +14.2 / +11.2 ps, combine +16.8 / +12.8 ps, top +43.7 / +2.2 ps (shift at FF; func at FF +9.0 ps) (sign-off); flat +10.5 / +8.4 ps | sign-off and flat timing, run 021 |
+| Static IR drop | 0.5% a partition, 1.5% the top | lane 0.33%, combine 0.33%, top 0.973% on VDD and on VSS | sign-off, run 021 |
+| Port skew at the port registers | 5% of the period (44.4 ps) | sign-off clocks group passes at every level; the top reads 20.8 ps at SS and 19.4 ps at FF, lane 28.9 ps, combine 21.3 ps | sign-off, run 021 |
+| Power on the workload | | lane 63.2 mW, combine 29.6 mW, top with its partitions 287.9 mW | sign-off, run 021 |
+| DRC, LVS, routing | clean | every level passes sign-off's drc (the flow's deck, on a sample of windows at the top, and the project's metal spacing deck on the whole die: no fault), LVS (traced to the cells' pins, as the command notes) and routing | sign-off, run 021 |
+| Cells | lane 24,000, combine 19,000, top 10,000 (plan) | 23,920 and 19,540 routed; top 11,014 synthesized, 21,395 routed with 4,669 hold buffers | run 021 |
+| SLVT share | at most 28% of cells | lane 17.5%, combine 12.0%, top 9.94% | own script, run 021 |
+| Hold buffers | under 10% of each level's own cell area | top 9.40% (4,669 buffers), lane 4.52%, combine 4.13%; whole design 5.27% (a figure) | own script, run 021 |
+| Utilization | lane 52%, combine 54% | 51.1%, 53.4% routed | own script, run 021 |
+| Partition clock | one latency, 80 ps skew | lane 276 ps, skew 40.0 ps; combine 284 ps, 26.5 ps (SRAM pins included, sign-off) | sign-off, run 021 |
+| Insertion delay, flat | 595 ps, 714 ps control (SS) | 551.8 ps and 575.3 ps; shift mode 588.9 ps | flat timing, run 021 |
+| Skew across levels, flat | 100 ps | 77.7 ps (SS), 75.7 ps (FF); shift mode 91.3 / 72.5 ps | flat timing, run 021 |
+| Partition clock-port slew, flat | at most the design slew of the partition's views | lanes 34.0 to 45.4 ps against 110 / 100 / 100 ps (SS / TT / FF); combine 26.8 / 20.9 / 18.3 ps against 35 / 25 / 25 ps | flat timing, run 021 |
+| Lane port budgets in four positions | 533 ps outside, 356 ps inside | every port of every copy within its budget at SS, TT and FF in both modes (least: 0.7 ps, lane 1 `seq_headroom1[1]` outside hold at FF) | flat timing, run 021 |
+| Die area, aspect, channels | 235,637 um2 (locked goal), at most 2:1, at most 12 um | 420.336 x 560.52 um = 235,606.7 um2, 1.33:1, 11.88 um | sign-off goals, run 021 |
+| Scan chains | at most 500 flops, within one partition | lane 10 x 369, combine 10 x 366, top 14 x 375 or fewer; every chain of all three levels shifts | own scan check, run 021 |
+| Reset, four-state | no control output unknown after reset | none in 5,696 cycles | own check (make xprop), run 021 |
 | Fixed latencies | 4 and 5 cycles | 4 (beat 0) and 3 (beat 1) to the lane, 4 lane to adder | RTL assertion, top unit bench |
 
 ## Building and testing
@@ -143,7 +142,8 @@ flat-timing` (the top with its partitions in place, every corner and mode),
 of each, recorded, and the own scripts), `make top-ir` (the top's static
 drop as sign-off reads it, on the routed or, with `IR_STAGE=3_place`, the
 placed top), `make handoff` (every hand-off view into `build/handoff/`),
-`make clock-reports`, `make signoff-consoles` (copies the sign-off
+`make clock-reports`, `make gaps` (the metal spacing deck alone on each
+level's whole GDS), `make signoff-consoles` (copies the sign-off
 consoles into `runs/signoff/`), `make clock-port-slew` (the partitions' register
 arrival against the slew at their clock port), `make checks` (the four-state reset check,
 scan shift and target scripts), and
