@@ -6,8 +6,9 @@
 # M8 and M9 (a short edge against a long one). This deck measures those rules,
 # and each layer's least spacing, on every shape of the die. The rules and
 # figures are those of the ASAP7 PDK Design Rule Manual, sections 3.12 M1-M3,
-# 3.14 M4-M5, 3.16 M6-M7 and 3.18 M8-M9 Design Rules; an edge's length is that
-# of the merged metal.
+# 3.14 M4-M5, 3.16 M6-M7 and 3.18 M8-M9 Design Rules, as the rule texts of the
+# flow's deck give them (the manual could not be read as text on the build
+# machine); an edge's length is that of the merged metal.
 #
 #   <layer>.least   any two edges closer than the layer's least spacing,
 #                   euclidean, so that corners count (18, 24, 32, 40 nm);
